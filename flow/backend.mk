@@ -12,6 +12,7 @@ ROUTING_ADJUSTMENT := 0.25
 ROUTE_HOLD_MARGIN  := 10
 ROUTE_SLACK_LIMIT  := 45
 ROUTE_ITERATIONS   := 40
+ECO_HOLD_MARGIN    := 5
 
 # FILL AND STREAM
 FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
@@ -21,12 +22,12 @@ CELL_GDS   := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/g
 CLOCK_STAGE ?= 4_1_cts
 
 export CTS_ROOT_BUFFER CTS_BUFFERS HOLD_CELLS SETUP_MARGIN CTS_HOLD_MARGIN
-export TYPICAL_LIBS ROUTING_ADJUSTMENT ROUTE_HOLD_MARGIN ROUTE_SLACK_LIMIT ROUTE_ITERATIONS FILL_CELLS CELL_GDS CLOCK_STAGE
+export TYPICAL_LIBS ROUTING_ADJUSTMENT ROUTE_HOLD_MARGIN ROUTE_SLACK_LIMIT ROUTE_ITERATIONS ECO_HOLD_MARGIN FILL_CELLS CELL_GDS CLOCK_STAGE
 
 HANDOFF := $(OUT)/handoff
 KLAYOUT = klayout -b -r
 
-.PHONY: cts grt route final report-final report-clock views handoff
+.PHONY: cts grt route eco final report-final report-clock power-sources views handoff
 
 # CLOCK TREE
 cts: $(OUT)/4_1_cts.odb
@@ -42,6 +43,14 @@ $(OUT)/5_1_grt.odb: $(OUT)/4_1_cts.odb flow/route.tcl
 route: $(OUT)/5_2_route.odb
 $(OUT)/5_2_route.odb: $(OUT)/5_1_grt.odb flow/route.tcl
 	ROUTE_STEP=detail $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOG)/5_2_route.log
+
+# TIMING ECO
+# Extracted in a session of its own, then repaired on the routed wires and routed again where needed
+$(OUT)/5_2_route.spef: $(OUT)/5_2_route.odb flow/extract.tcl
+	EXTRACT_STAGE=5_2_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOG)/5_2_extract.log
+eco: $(OUT)/5_3_eco.odb
+$(OUT)/5_3_eco.odb: $(OUT)/5_2_route.odb $(OUT)/5_2_route.spef flow/eco_timing.tcl $(SDC)
+	$(OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(LOG)/5_3_eco.log
 
 # FINAL
 final: $(OUT)/6_final.odb $(OUT)/6_final.gds
@@ -64,6 +73,13 @@ report-clock: flow/clock_report.tcl
 	  CLOCK_CORNER=$$corner $(OPENROAD) flow/clock_report.tcl 2>&1 | tee -a $(LOG)/clock_report.log || exit 1; \
 	done
 	cat $(OUT)/reports/clock_$(CLOCK_STAGE).txt
+
+# POWER SOURCES
+# Sign-off feeds static IR where the chip's M8 straps cross the M7 straps of this database
+POWER_SOURCES := signoff/uppingham.sources.toml
+power-sources: $(POWER_SOURCES)
+$(POWER_SOURCES): $(OUT)/6_final.odb scripts/power_sources.py
+	$(PYTHON_DB) scripts/power_sources.py $< $@ 2>&1 | tee $(LOG)/power_sources.log
 
 # HAND-OFF VIEWS
 views: $(HANDOFF)/$(TOP)_SS.lib $(HANDOFF)/$(TOP)_TT.lib $(HANDOFF)/$(TOP)_FF.lib \

@@ -9,6 +9,7 @@ MAP_CHANNEL = 12.0         # between the two block maps, whose pins face each ot
 LINES_CHANNEL = 8.0        # between the field lines and the accumulators
 KERNEL_CHANNEL = 20.0      # between the kernel banks, for the next-coefficient registers
 PIXEL_PIN_GAP = 10.0       # free west edge between the block map and the field lines
+STACK_GAP = 0.48           # between stacked macros: ten M4 tracks, so that the lowest pin of the upper one is clear
 DIE_MARGIN = 1.08          # die edge to core edge, for the pins
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
@@ -102,7 +103,7 @@ def macro_plan(macros, width, height):
     lines_x = map1_x + map_width + 2 * TRACK_PITCH
     lines_width, lines_height = size(macros["filter_lines"][0])
     for index, inst in enumerate(macros["filter_lines"]):
-        plan.append((inst, lines_x, index * lines_height, "MY"))
+        plan.append((inst, lines_x, index * (lines_height + STACK_GAP), "MY"))
     array_west = lines_x + lines_width + HALO
 
     field_width, field_height = size(macros["field_lines"][0])
@@ -110,11 +111,11 @@ def macro_plan(macros, width, height):
     accumulator_x = field_width + LINES_CHANNEL
     accumulator_width, accumulator_height = size(macros["accumulators"][0])
     for index, inst in enumerate(macros["accumulators"]):
-        plan.append((inst, accumulator_x, height - (index + 1) * accumulator_height, "MY"))
+        plan.append((inst, accumulator_x, height - (index + 1) * accumulator_height - index * STACK_GAP, "MY"))
 
     east_width, east_height = size(macros["thin_lines"][0])
     plan.append((macros["thin_lines"][0], width - east_width, 0.0, "R0"))
-    plan.append((macros["fifo"][0], width - east_width, east_height, "R0"))
+    plan.append((macros["fifo"][0], width - east_width, east_height + STACK_GAP, "R0"))
     array_east = width - east_width - HALO
 
     # kernel banks face each other across the channel, centred over the array
@@ -124,7 +125,7 @@ def macro_plan(macros, width, height):
     plan.append((macros["kernel_banks"][0], centre - KERNEL_CHANNEL / 2 - bank_width, height - bank_height, "MY"))
     plan.append((macros["kernel_banks"][1], centre + KERNEL_CHANNEL / 2, height - bank_height, "R0"))
 
-    accumulator_bottom = height - len(macros["accumulators"]) * accumulator_height
+    accumulator_bottom = height - len(macros["accumulators"]) * (accumulator_height + STACK_GAP)
     if height - field_height - HALO - PIXEL_PIN_GAP - HALO < map_height:
         sys.exit(f"floorplan: core height {height:.1f} leaves no pixel pin gap on the west edge")
     if accumulator_bottom - 2 * HALO < map_height:
