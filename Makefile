@@ -17,7 +17,7 @@ OPENROAD = openroad -no_init -exit
 PYTHON_DB = openroad -no_init -exit -python
 LOG = $(OUT)/logs
 
-.PHONY: test test-model test-units signoff-bench synth floorplan place report ci-place ci-early check-constraints check-floorplan check-floorplan-bad check-constraints-bad clean-flow
+.PHONY: test test-model test-units signoff-bench synth floorplan place report ci-place ci-early check-constraints check-floorplan check-floorplan-bad check-constraints-bad check-cells check-cells-bad clean-flow
 .DELETE_ON_ERROR:
 
 
@@ -113,6 +113,20 @@ check-constraints-bad: $(OUT)/3_4_chains.odb
 	$(OPENROAD) $(OUT)/bad_supply/cut_supply.tcl > $(LOG)/check_constraints_bad.log 2>&1
 	! OUT=$(OUT)/bad_supply $(OPENROAD) flow/check_constraints.tcl 2>&1 | tee -a $(LOG)/check_constraints_bad.log
 
+# SLVT share and spares on the final database
+check-cells: $(OUT)/6_final.odb
+	$(PYTHON_DB) scripts/check_cells.py $< 2>&1 | tee $(LOG)/check_cells.log
+
+# The cell check must fail on a copy of the database with one spare of the kernel_select cluster moved to the die corner
+check-cells-bad: $(OUT)/6_final.odb
+	mkdir -p $(OUT)/bad_spare
+	printf '%s\n' 'read_db $<' \
+	  'set inst [[ord::get_db_block] findInst spare_kernel_0_nand2]' \
+	  '$$inst setPlacementStatus PLACED' '$$inst setLocation 0 0' \
+	  'write_db $(OUT)/bad_spare/6_final.odb' > $(OUT)/bad_spare/move_spare.tcl
+	$(OPENROAD) $(OUT)/bad_spare/move_spare.tcl > $(LOG)/check_cells_bad.log 2>&1
+	! $(PYTHON_DB) scripts/check_cells.py $(OUT)/bad_spare/6_final.odb 2>&1 | tee -a $(LOG)/check_cells_bad.log
+
 clean-flow:
 	rm -rf $(OUT)
 include flow/backend.mk
@@ -121,7 +135,7 @@ include flow/stepping_b.mk
 # SIGN-OFF
 # Every stage to GDS, the sign-off command on it, and the project's own checks
 .PHONY: signoff test-scan
-signoff: final report-final test-units check-floorplan test-scan
+signoff: final report-final test-units check-floorplan check-cells test-scan
 	CLOCK_STAGE=6_final $(MAKE) report-clock
 	signoff run signoff/uppingham.toml -D out=$(OUT) -j $(THREADS)
 
