@@ -37,15 +37,6 @@ proc slack_line {label} {
 
 set summary [open $reports/eco_timing.txt w]
 puts $summary [slack_line before]
-set setup [sta::worst_slack -max]
-set hold [sta::worst_slack -min]
-if {$setup >= 0 && $hold >= $::env(ECO_HOLD_MARGIN)} {
-  puts $summary "nothing to repair"
-  close $summary
-  puts [exec cat $reports/eco_timing.txt]
-  write_db $::env(OUT)/5_3_eco.odb
-  exit
-}
 
 # PIN SNAPSHOT
 # A net whose pins change or move loses its wires and is routed again. The rest keep theirs.
@@ -66,13 +57,57 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   dict set before [$net getName] [net_pins $net]
 }
+global_route -start_incremental -allow_congestion
+
+# TEST-MODE PATHS
+# Hold from the scan inputs and removal at the reset synchronizers' first stages are timed only in
+# capture and shift, which this session does not load. Unrepaired, they missed by up to 51 ps at SS
+# and 43 ps at FF, so each such pin gets two delay cells (about 30 ps each at FF).
+proc test_mode_loads {port} {
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  set loads {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      set pin [[$term getMTerm] getName]
+      if {$pin eq "SI" || $pin eq "RESETN"} {
+        lappend loads [list [$inst getName]/$pin [$net getName]]
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $loads
+}
+
+set delay_cells 0
+foreach port [concat [lmap index {0 1 2 3 4 5 6 7} {string cat "scan_in\[$index\]"}] core_rst_n ring_rst_n] {
+  foreach load [test_mode_loads $port] {
+    lassign $load pin net
+    foreach stage {a b} {
+      set name eco_delay_${delay_cells}_$stage
+      insert_buffer -buffer_cell $::env(TEST_DELAY_CELL) -net [get_nets $net] -load_pins [get_pins $pin] \
+        -buffer_name $name -net_name ${name}_net
+      set net ${name}_net
+    }
+    puts $summary "delay cells before $pin"
+    incr delay_cells
+  }
+}
+if {$delay_cells != 10} {
+  error "eco: expected 10 scan-input and reset loads, found $delay_cells"
+}
 
 # REPAIR
-global_route -start_incremental -allow_congestion
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
-set_dont_use $::env(HOLD_CELLS)
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $::env(ECO_HOLD_MARGIN)} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+  unset_dont_use $::env(HOLD_CELLS)
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+  set_dont_use $::env(HOLD_CELLS)
+}
 detailed_placement
 check_placement -verbose
 
