@@ -37,8 +37,11 @@ asynchronously and released through a synchronizer inside the block.
 - The ring keeps working through a core reset. Requests to this node are
   answered at once with an error response.
 - The core keeps processing through a ring reset. Flits that reach this node,
-  including those for other nodes, are dropped while ``ring_rst_n`` is low and
-  for two ring cycles after its release.
+  including those for other nodes, are dropped from the first ``ring_clk`` edge
+  after ``ring_rst_n`` falls until two ring cycles after its release.
+- The stream handshakes (``pxa_tready``, ``pxb_tready``, ``mn_tvalid``) are low
+  from the first ``core_clk`` edge after ``core_rst_n`` falls until the core
+  has left reset.
 
 The ring master must send its first flit at least four ring cycles after it
 releases the ring reset. A request to this node while an earlier one is in

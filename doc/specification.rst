@@ -281,14 +281,16 @@ synchronizers. SRAM contents survive both resets.
 A core reset returns every core-domain register to its reset value, ENABLE to
 0, both map buffers to free and both frame sequence numbers to 0.
 ``pxa_tready``, ``pxb_tready`` and ``mn_tvalid`` are also gated by the
-asynchronously cleared first stage of the core reset synchronizer, so they
-fall as ``core_rst_n`` falls and stay low until the logic has left reset. While
-the core is in reset, the ring answers every request to this node at once with
-an error response. The ring keeps working through a core reset.
+synchronizer output, so they are low from the first ``core_clk`` edge after
+``core_rst_n`` falls until the logic has left reset, and no transfer completes
+into logic in reset. The first stage of each synchronizer feeds only its second
+stage. While the core is in reset, the ring answers every request to this node
+at once with an error response. The ring keeps working through a core reset.
 
-A ring reset empties ``ring_node`` and the ring half of ``ring_cdc``. While
-``ring_rst_n`` is asserted and for the two ring cycles after its release,
-flits arriving at this node are dropped and ``ring_out_valid`` is 0. The core
+A ring reset empties ``ring_node`` and the ring half of ``ring_cdc``. From the
+first ``ring_clk`` edge after ``ring_rst_n`` falls until two ring cycles after
+its release, flits arriving at this node are dropped and ``ring_out_valid`` is
+0. The core
 keeps processing. After a ring reset the ring side acknowledges and discards a
 response that the core returns for an earlier request, and passes no new
 request to the core until the core side is idle.

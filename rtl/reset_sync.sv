@@ -3,10 +3,10 @@ module reset_sync (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
-  output logic first_stage_n,
   output logic rst_out_n
 );
 
+  logic first_stage_n;
   logic second_stage_n;
 
   // Only the first stage clears asynchronously, because the kit's scan flops have no reset pin

@@ -18,7 +18,6 @@ module ring_cdc (
   // CORE SIDE
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        core_first_stage_n,   // first stage of the core reset synchronizer
   output logic        req_valid,
   output logic        req_write,
   output logic [11:0] req_addr,
@@ -50,7 +49,7 @@ module ring_cdc (
   // CORE STATE IN THE RING DOMAIN
   sync_bit u_sync_core_reset (
     .clk     (ring_clk),
-    .async_in(core_first_stage_n),
+    .async_in(rst_n),
     .sync_out(core_running_seen)
   );
 

@@ -48,16 +48,13 @@ module uppingham #(
 );
 
   // RESETS
-  logic core_first_stage_n;
   logic core_reset_n;
-  logic ring_first_stage_n;
   logic ring_reset_n;
 
   reset_sync u_core_reset_sync (
     .clk          (core_clk),
     .rst_in_n     (core_rst_n),
     .test_mode    (test_mode),
-    .first_stage_n(core_first_stage_n),
     .rst_out_n    (core_reset_n)
   );
 
@@ -65,7 +62,6 @@ module uppingham #(
     .clk          (ring_clk),
     .rst_in_n     (ring_rst_n),
     .test_mode    (test_mode),
-    .first_stage_n(ring_first_stage_n),
     .rst_out_n    (ring_reset_n)
   );
 
@@ -307,11 +303,11 @@ module uppingham #(
   );
 
   // STREAM HANDSHAKES
-  // The first synchronizer stage clears asynchronously, so these fall with core_rst_n
-  // instead of two edges later, and no transfer completes into logic in reset.
-  assign pxa_tready = field_tready & core_first_stage_n;
-  assign pxb_tready = filter_tready & core_first_stage_n;
-  assign mn_tvalid  = fifo_tvalid & core_first_stage_n;
+  // The registers behind these take the synchronous reset one edge after it reaches them, so the
+  // handshakes are gated by the reset itself and no transfer completes into logic in reset.
+  assign pxa_tready = field_tready & core_reset_n;
+  assign pxb_tready = filter_tready & core_reset_n;
+  assign mn_tvalid  = fifo_tvalid & core_reset_n;
 
   // REGISTERS
   logic        pipe_busy;
@@ -396,8 +392,8 @@ module uppingham #(
     .answer_taken   (answer_taken)
   );
 
-  // The ring output is gated in the same way, so it is low for the whole ring reset
-  assign ring_out_valid = node_out_valid & ring_first_stage_n;
+  // The ring output is gated in the same way
+  assign ring_out_valid = node_out_valid & ring_reset_n;
 
   ring_cdc u_ring_cdc (
     .ring_clk          (ring_clk),
@@ -415,7 +411,6 @@ module uppingham #(
     .answer_taken      (answer_taken),
     .clk               (core_clk),
     .rst_n             (core_reset_n),
-    .core_first_stage_n(core_first_stage_n),
     .req_valid         (req_valid),
     .req_write         (req_write),
     .req_addr          (req_addr),

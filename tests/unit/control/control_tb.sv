@@ -47,9 +47,7 @@ module control_tb;
   logic [11:0] ring_out_addr;
   logic [31:0] ring_out_data;
 
-  logic        core_first_stage_n;
   logic        core_reset_n;
-  logic        ring_first_stage_n;
   logic        ring_reset_n;
 
   logic        consume;
@@ -97,7 +95,6 @@ module control_tb;
     .clk          (core_clk),
     .rst_in_n     (core_rst_n),
     .test_mode    (1'b0),
-    .first_stage_n(core_first_stage_n),
     .rst_out_n    (core_reset_n)
   );
 
@@ -105,7 +102,6 @@ module control_tb;
     .clk          (ring_clk),
     .rst_in_n     (ring_rst_n),
     .test_mode    (1'b0),
-    .first_stage_n(ring_first_stage_n),
     .rst_out_n    (ring_reset_n)
   );
 
@@ -137,7 +133,7 @@ module control_tb;
     .answer_taken   (answer_taken)
   );
 
-  assign ring_out_valid = node_out_valid & ring_first_stage_n;
+  assign ring_out_valid = node_out_valid & ring_reset_n;
 
   ring_cdc u_ring_cdc (
     .ring_clk          (ring_clk),
@@ -155,7 +151,6 @@ module control_tb;
     .answer_taken      (answer_taken),
     .clk               (core_clk),
     .rst_n             (core_reset_n),
-    .core_first_stage_n(core_first_stage_n),
     .req_valid         (req_valid),
     .req_write         (req_write),
     .req_addr          (req_addr),
@@ -316,7 +311,6 @@ module control_tb;
   logic [11:0] last_addr;
   logic [31:0] last_data;
   logic        last_reset_n = 1'b0;
-  logic        last_first_stage_n = 1'b0;
 
   outcome_t    outcome_log [0:4095];
   int          outcome_count = 0;
@@ -329,8 +323,9 @@ module control_tb;
   int          dropped_count = 0;
 
   always @(negedge ring_clk) begin
-    if (!last_reset_n || !last_first_stage_n || !ring_first_stage_n) begin
-      if (ring_out_valid !== 1'b0)
+    if (last_reset_n !== 1'b1 || ring_reset_n !== 1'b1) begin
+      // Before the first ring edge the synchronizer output, and so the gate, is still unknown
+      if (ring_reset_n !== 1'bx && ring_out_valid !== 1'b0)
         check(1'b0, "ring_out_valid during ring reset");
       if (last_valid && !last_op[2] && last_node == NODE_ID)
         dropped_count = dropped_count + 1;
@@ -375,7 +370,6 @@ module control_tb;
     last_addr          = ring_in_addr;
     last_data          = ring_in_data;
     last_reset_n       = ring_reset_n;
-    last_first_stage_n = ring_first_stage_n;
   end
 
   // RING MASTER
@@ -672,7 +666,8 @@ module control_tb;
     check(run == 1'b1, "running before core reset");
     ring_cycles(5);
     #0.3 core_rst_n = 1'b0;
-    #0.01 check(core_first_stage_n == 1'b0, "first stage falls with core_rst_n");
+    core_cycles(1);
+    #0.01 check(core_reset_n == 1'b0, "core reset reaches the logic at the next edge");
     ring_cycles(4);
     ring_request(OP_READ, 12'h000, 32'd0, op, data, latency);
     check(op == OP_ERROR_RESP && latency == 1, "error at once while the core is in reset");
