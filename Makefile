@@ -39,7 +39,7 @@ unit-all: test-units
 	tests/unit/filter/run.sh
 	tests/unit/output/run.sh
 
-signoff-bench:
+signoff-bench: macro-views
 	signoff run signoff/uppingham.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/test
 
 # SYNTHESIS
@@ -132,10 +132,19 @@ clean-flow:
 include flow/backend.mk
 include flow/stepping_b.mk
 
+# MACRO VIEWS
+# Sign-off reads the kit's SRAM timing without its placeholder power
+.PHONY: macro-views
+MACRO_VIEWS := $(foreach macro,$(MACROS),$(OUT)/macros/$(macro).lib)
+macro-views: $(MACRO_VIEWS)
+$(OUT)/macros/%.lib: $(LIB_DIR)/%.lib scripts/macro_views.py
+	mkdir -p $(dir $@)
+	python3 scripts/macro_views.py $< $@
+
 # SIGN-OFF
 # Every stage to GDS, the sign-off command on it, and the project's own checks
 .PHONY: signoff test-scan
-signoff: final report-final test-units check-floorplan check-cells test-scan
+signoff: final report-final macro-views power-sources test-units check-floorplan check-cells test-scan
 	CLOCK_STAGE=6_final $(MAKE) report-clock
 	signoff run signoff/uppingham.toml -D out=$(OUT) -j $(THREADS)
 

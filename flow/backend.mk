@@ -55,7 +55,7 @@ $(OUT)/5_3_eco.odb: $(OUT)/5_2_route.odb $(OUT)/5_2_route.spef flow/eco_timing.t
 
 # FINAL
 final: $(OUT)/6_final.odb $(OUT)/6_final.gds
-$(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v &: $(OUT)/5_2_route.odb flow/final.tcl
+$(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v &: $(OUT)/5_3_eco.odb flow/final.tcl
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOG)/6_final.log
 $(OUT)/6_final.gds: $(OUT)/6_final.def flow/gds.py
 	$(KLAYOUT) flow/gds.py 2>&1 | tee $(LOG)/6_gds.log

@@ -2,7 +2,7 @@
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/scan_shift
 database=${1:-$root/build/uppingham/6_final.odb}
-work=${BUILD_DIR:-$root/build}/scan_shift
+work=${BUILD_DIR:-$(dirname "$database")}/scan_shift
 liberty=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 mkdir -p "$work"
 
