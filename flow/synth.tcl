@@ -21,21 +21,42 @@ hierarchy -check -top $::env(TOP)
 
 # COARSE
 # Hierarchy stays until mapping is done, so that every cell keeps the path of its unit.
+# Register arrays are mapped to word registers before any memory pass, tables stay multiplexers
+# and no two flip-flops are merged (-keepdc, because none has an initial value). Widened arrays,
+# registers absorbed into ROMs and merged duplicates otherwise leave flip-flops that carry the
+# name of a different RTL register, and the RTL comparison pairs registers by name.
+synth -top $::env(TOP) -run :coarse
+yosys proc -norom
+opt_expr -keepdc
+opt_clean
+memory_collect
+memory_map
+opt_clean
+wreduce -keepdc
+
 # Only the Gabor multipliers are Booth-encoded. In block_finish the 22x4 products then
 # missed 909 ps by 500 ps, while the array's 8x6 products shrink by a sixth.
-synth -top $::env(TOP) -run :coarse
-yosys proc
-opt_expr
-wreduce
 booth *gabor_array*
-synth -top $::env(TOP) -run coarse:fine
+check
+opt -nodffe -nosdff -keepdc
+fsm
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+opt_clean
 
 # FINE
 # Adders map to Kogge-Stone, because the accumulators' 30-bit carries are too slow as ripple
-synth -top $::env(TOP) -run fine: -noabc -extra-map $::env(ADDER_MAP)
+opt -full -keepdc
+techmap -map +/techmap.v -map $::env(ADDER_MAP)
+opt -fast -keepdc
 chformal -remove
 delete t:\$print
-opt -purge
+opt -purge -keepdc
 
 # MAPPING
 # Registers take the name of the signal they hold, so that scan and timing reports can be read
