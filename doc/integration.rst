@@ -61,17 +61,21 @@ Power
 The block's supply pins are its VDD and VSS straps on M7. The block uses no
 wire above M7, so M8 and M9 are free for the chip grid over the whole block.
 
-We assume that the chip's M8 VDD and VSS straps cross the block every 12 um,
-alternating. The block's static IR drop is judged with supply sources only
-where those M8 straps land on its M7 straps. A chip grid with a coarser M8
-pitch will change the block's drop, and the block must then be checked
-again.
+We assume that the chip's M8 VDD and VSS straps cross the block horizontally
+every 12 um, alternating, with the first VDD strap 6 um above the die's lower
+edge (VDD at 6 + 24k um, VSS at 18 + 24k um). The block's M7 straps run the
+full height of the die, so every such strap lands on them. The block's static
+IR drop is judged with supply sources only at those crossings
+(``signoff/uppingham.sources.toml``, written by ``make power-sources``). A
+chip grid with a coarser M8 pitch will change the block's drop, and the block
+must then be checked again.
 
 The static IR limit is 2% of the supply per rail, and all of it is spent
 inside the block, from the M7 pins down. The drop in the chip grid down to
 the M8 straps is the integrator's and comes on top. The block's power is
 measured by the workload run, with 2.5 mW taken for each of the twelve SRAM
-macros.
+macros. The kit's SRAM views carry placeholder clock-pin power, which sign-off
+leaves out (``make macro-views``) so that each macro counts exactly 2.5 mW.
 
 Pins
 ----
