@@ -2,16 +2,20 @@ include = "signoff/uppingham.limits.toml"
 design = "designs/uppingham_b.json"
 patience = 4
 
+[vars]
+out = "build/uppingham_b"
+a_final = "build/uppingham/6_final.odb"
+
 [files]
-synth = "build/uppingham_b/1_synth.v"
-odb = "build/uppingham_b/6_final.odb"
-gds = "build/uppingham_b/6_final.gds"
+synth = "$out/1_synth.v"
+odb = "$out/6_final.odb"
+gds = "$out/6_final.gds"
 
 # ECO
 # Logic and netlist are left out because stepping B rewires spare cells. Every cell keeps its
 # master and place, and only M1 and above are redrawn.
 [frozen]
-start = "build/uppingham/6_final.odb"
+start = "$a_final"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 
 [[goal]]
