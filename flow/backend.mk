@@ -13,6 +13,10 @@ ROUTE_HOLD_MARGIN  := 10
 ROUTE_SLACK_LIMIT  := 45
 ROUTE_ITERATIONS   := 40
 ECO_HOLD_MARGIN    := 5
+
+# The timing ECO's detailed route revisits every tile, about 18 minutes a pass on this design.
+# ROUTED_STAGE=5_2_route takes the detailed route to fill without it.
+ROUTED_STAGE       ?= 5_3_eco
 TEST_DELAY_CELL    := HB4xp67_ASAP7_75t_L
 
 # FILL AND STREAM
@@ -23,7 +27,7 @@ CELL_GDS   := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/g
 CLOCK_STAGE ?= 4_1_cts
 
 export CTS_ROOT_BUFFER CTS_BUFFERS HOLD_CELLS SETUP_MARGIN CTS_HOLD_MARGIN
-export TYPICAL_LIBS ROUTING_ADJUSTMENT ROUTE_HOLD_MARGIN ROUTE_SLACK_LIMIT ROUTE_ITERATIONS ECO_HOLD_MARGIN TEST_DELAY_CELL FILL_CELLS CELL_GDS CLOCK_STAGE
+export TYPICAL_LIBS ROUTING_ADJUSTMENT ROUTE_HOLD_MARGIN ROUTE_SLACK_LIMIT ROUTE_ITERATIONS ECO_HOLD_MARGIN TEST_DELAY_CELL ROUTED_STAGE FILL_CELLS CELL_GDS CLOCK_STAGE
 
 HANDOFF := $(OUT)/handoff
 KLAYOUT = klayout -b -r
@@ -55,7 +59,7 @@ $(OUT)/5_3_eco.odb: $(OUT)/5_2_route.odb $(OUT)/5_2_route.spef flow/eco_timing.t
 
 # FINAL
 final: $(OUT)/6_final.odb $(OUT)/6_final.gds
-$(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v &: $(OUT)/5_3_eco.odb flow/final.tcl
+$(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v &: $(OUT)/$(ROUTED_STAGE).odb flow/final.tcl
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOG)/6_final.log
 $(OUT)/6_final.gds: $(OUT)/6_final.def flow/gds.py
 	$(KLAYOUT) flow/gds.py 2>&1 | tee $(LOG)/6_gds.log

@@ -4,7 +4,7 @@ set_thread_count $::env(THREADS)
 foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
-read_db $::env(OUT)/5_3_eco.odb
+read_db $::env(OUT)/$::env(ROUTED_STAGE).odb
 
 # FILL
 # Every row is filled so that each n-well reaches a tap. Plain fillers only, since decap cells

@@ -15,11 +15,23 @@ K = 7, Booth array mapping                 detail place    +4.34     0          
 same, clock tree and hold repair           clock tree      -0.13     -0.13      +7.60 (b)   not run    no     9,606
 same, global route                         global route    -5.2      -28.4      +8.9 (b)    0          no     9,610
 same, detailed route                       detailed route  not run   not run    not run     0          2 (c)  9,610
+gap between stacked macros, clock tree     clock tree      -0.02     not read   +9.52 (b)   not run    no     9,590
+same, global route                         global route    -17.5     -45.0      -0.7 (b)    0          no     9,594
+same, detailed route                       detailed route  not run   not run    not run     0          0      9,594
+names kept, reset gating, new grid (d)     clock tree      -0.47     not read   +11.1 (b)   not run    no     9,721
+same, global route                         global route    -8.4      -43.2      +10.9 (b)   0          no     9,730
 =========================================  ==============  ========  =========  ==========  =========  =====  ==========
 
 (a) Signal nets only, before the clock tree.
 (b) The flow's own multi-corner hold figure, SS and FF loaded in one session.
 (c) Router markers after 34 iterations (``route_drc.rpt``), see below.
+(d) Synthesis that keeps every register's name, the handshakes gated by the
+    synchronized resets, and the power grid with M6 at 2.7 um and M7 to the die
+    edge (``signoff_trial.rst``). Run in ``build/uppingham_r2``.
+
+The run with the gap between stacked macros routed clean in 93 minutes at eight
+threads. It was not taken further, because the first sign-off on the earlier
+layout had meanwhile shown the faults that the next row fixes.
 
 Detailed route
 --------------
