@@ -15,6 +15,9 @@ clock (``core_clk``, 909 ps) and a 250 MHz ring clock (``ring_clk``, 4.0 ns).
 Stepping A tapes out as closed. Stepping B is a metal-only respin with two
 approved changes (see `Stepping B`_).
 
+The RTL of stepping A is frozen at commit dd2cfe3. A later change to it needs a
+reason from a report, a review or a failing test.
+
 Ports, the ring protocol and the registers are specified in Uppingham-GEF
 interface. This document specifies the function, the units, the memories and
 the physical plan.

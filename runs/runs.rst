@@ -20,6 +20,7 @@ same, global route                         global route    -17.5     -45.0      
 same, detailed route                       detailed route  not run   not run    not run     0          0      9,594
 names kept, reset gating, new grid (d)     clock tree      -0.47     not read   +11.1 (b)   not run    no     9,721
 same, global route                         global route    -8.4      -43.2      +10.9 (b)   0          no     9,730
+same, detailed route and fill (e)          final           +17.9     0          +1.7 (f)    0          0      9,618
 =========================================  ==============  ========  =========  ==========  =========  =====  ==========
 
 (a) Signal nets only, before the clock tree.
@@ -28,6 +29,11 @@ same, global route                         global route    -8.4      -43.2      
 (d) Synthesis that keeps every register's name, the handshakes gated by the
     synchronized resets, and the power grid with M6 at 2.7 um and M7 to the die
     edge (``signoff_trial.rst``). Run in ``build/uppingham_r2``.
+
+(e) Fill taken straight from the detailed route (``ROUTED_STAGE=5_2_route``),
+    without the timing ECO. Detailed routing took 86 minutes at eight threads.
+(f) Sign-off, func mode at FF. Capture and shift miss hold by up to 88 ps at
+    SS, see ``signoff.rst``.
 
 The run with the gap between stacked macros routed clean in 93 minutes at eight
 threads. It was not taken further, because the first sign-off on the earlier
