@@ -5,6 +5,17 @@ CTS_BUFFERS          := BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 HOLD_CELLS           := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 SETUP_MARGIN         := 0
 CTS_HOLD_MARGIN      := 15
+CTS_OPTIONS          ?=
+
+# TEST-MODE HOLD
+# Capture and shift are repaired with more margin than func, since routing is not repaired for them.
+# Func slack may fall by no more than the tolerance while they are.
+TEST_HOLD_MARGIN     := 20
+TEST_HOLD_TOLERANCE  := 2
+
+# Clock slew is judged at TT against 60 ps. On the placement estimate after the tree, the slowest
+# leaf of run r2 read 45 ps and 61 ps once routed, so the tree must stay within 45 ps there.
+CLOCK_SLEW_TARGET    := 45
 TYPICAL_LIBS         := $(call vt_libs,LVT,TT) $(call vt_libs,SLVT,TT)
 
 # ROUTING
@@ -26,10 +37,11 @@ CELL_GDS   := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/g
 # REPORTS
 CLOCK_STAGE ?= 4_1_cts
 
-export CTS_ROOT_BUFFER CTS_BUFFERS HOLD_CELLS SETUP_MARGIN CTS_HOLD_MARGIN
+export CTS_ROOT_BUFFER CTS_BUFFERS HOLD_CELLS SETUP_MARGIN CTS_HOLD_MARGIN CTS_OPTIONS TEST_HOLD_MARGIN TEST_HOLD_TOLERANCE CLOCK_SLEW_TARGET
 export TYPICAL_LIBS ROUTING_ADJUSTMENT ROUTE_HOLD_MARGIN ROUTE_SLACK_LIMIT ROUTE_ITERATIONS ECO_HOLD_MARGIN TEST_DELAY_CELL ROUTED_STAGE FILL_CELLS CELL_GDS CLOCK_STAGE
 
 HANDOFF := $(OUT)/handoff
+TEST_SDC := constraints/capture.sdc constraints/shift.sdc constraints/scan_ports.sdc
 KLAYOUT = klayout -b -r
 
 .PHONY: cts grt route eco final report-final report-clock power-sources views handoff
@@ -39,10 +51,19 @@ cts: $(OUT)/4_1_cts.odb
 $(OUT)/4_1_cts.odb: $(OUT)/3_6_detail.odb flow/cts.tcl $(SDC)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG)/4_1_cts.log
 
+# TEST-MODE HOLD
+$(OUT)/4_2_test_hold.odb: $(OUT)/4_1_cts.odb flow/test_hold.tcl $(TEST_SDC)
+	TEST_HOLD_STEP=repair $(OPENROAD) flow/test_hold.tcl 2>&1 | tee $(LOG)/4_2_test_hold.log
+	TEST_HOLD_STEP=check $(OPENROAD) flow/test_hold.tcl 2>&1 | tee -a $(LOG)/4_2_test_hold.log || { rm -f $@; exit 1; }
+
+# The tree is judged at all three corners before routing, and clock slew at TT must meet its target
+$(OUT)/reports/clock_4_2_test_hold.txt: $(OUT)/4_2_test_hold.odb flow/clock_report.tcl
+	CLOCK_STAGE=4_2_test_hold $(MAKE) report-clock
+
 # ROUTING
 # Global routing is judged on its own. Detailed routing refuses a global route with overflow.
 grt: $(OUT)/5_1_grt.odb
-$(OUT)/5_1_grt.odb: $(OUT)/4_1_cts.odb flow/route.tcl
+$(OUT)/5_1_grt.odb: $(OUT)/4_2_test_hold.odb $(OUT)/reports/clock_4_2_test_hold.txt flow/route.tcl
 	ROUTE_STEP=global $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOG)/5_1_grt.log
 
 route: $(OUT)/5_2_route.odb

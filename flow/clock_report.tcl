@@ -60,6 +60,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # The arrival search runs once here, ahead of the per-pin queries
 report_worst_slack -max
 
+set slew_misses {}
 set report [open $::env(OUT)/reports/clock_$stage.txt a]
 puts $report "corner $corner, stage $stage"
 foreach clock [all_clocks] {
@@ -88,7 +89,11 @@ foreach clock [all_clocks] {
     $average $earliest $latest $insertion_aim]
   puts $report [format "    skew        %6.1f ps (aim %.0f at SS), earliest %s, latest %s" \
     [expr {$latest - $earliest}] $skew_aim $first $last]
-  puts $report [format "    clock slew  %6.1f ps (limit %.0f at TT)" [tcl::mathfunc::max {*}$slews] $slew_limit]
+  set slew [tcl::mathfunc::max {*}$slews]
+  puts $report [format "    clock slew  %6.1f ps (limit %.0f at TT)" $slew $slew_limit]
+  if {$corner eq "TT" && $stage ne "6_final" && $slew > $::env(CLOCK_SLEW_TARGET)} {
+    lappend slew_misses [format "%s %.1f ps" $name $slew]
+  }
 
   # SRAM clock pins against the registers' mean
   foreach pin $macro_pins {
@@ -116,6 +121,9 @@ foreach clock [all_clocks] {
   }
 }
 close $report
+if {[llength $slew_misses]} {
+  error "clock_report: clock slew at TT over the $::env(CLOCK_SLEW_TARGET) ps target before routing: [join $slew_misses {, }]"
+}
 
 report_clock_skew -setup
 report_clock_latency

@@ -47,7 +47,7 @@ clock_tree_synthesis \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable \
-  -repair_clock_nets
+  -repair_clock_nets {*}$::env(CTS_OPTIONS)
 
 # SRAM CLOCK PINS BACK
 # A leaf net is one that clocks a flop. The search runs down through the tree's buffers and
@@ -177,4 +177,12 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 report_design_area
+
+# The test-mode hold stage compares func slack against these
+file mkdir $::env(OUT)/reports
+set channel [open $::env(OUT)/reports/cts_slack.txt w]
+foreach corner {slow fast} {
+  puts -nonewline $channel "[sta::worst_slack -scene $corner -max] [sta::worst_slack -scene $corner -min] "
+}
+close $channel
 write_db $::env(OUT)/4_1_cts.odb

@@ -16,7 +16,7 @@ ROW_HEIGHT = 0.27
 TRACK_PITCH = 0.048        # M4 rows and M5 columns
 TRACK_OFFSET = 0.012
 PIN_DEPTH = 0.024          # macro pins reach this far in from the pin edge
-TAP_AREA = 0.108 * ROW_HEIGHT
+TAP_SHARE = 0.0072         # tap cells over row area, as tapcell placed them on this floorplan
 
 env = os.environ
 out = env["OUT"]
@@ -175,20 +175,22 @@ for inst in block.getInsts():
         name = twin
     cell_area += master_area(masters[name])
 cell_area *= 1 + float(env["REPAIR_SHARE"])
-spare_area = float(env["SPARE_SHARE"]) * cell_area
+spare_share = float(env["SPARE_SHARE"])
 utilization = float(env["UTILIZATION"])
 aspect = float(env["ASPECT"])
 
+# Spares are a share of every placed cell, taps included, as flow/spares.py counts them
 keepout_area = 0.0
-tap_area = 0.0
-for _ in range(4):
+row_area = cell_area / utilization
+for _ in range(6):
+    tap_area = TAP_SHARE * row_area
+    spare_area = spare_share * (cell_area + tap_area)
     row_area = (cell_area + spare_area + tap_area) / utilization
     core_area = row_area + macro_area + keepout_area
     width = math.ceil(math.sqrt(core_area / aspect) / SITE_WIDTH) * SITE_WIDTH
     height = math.ceil(width * aspect / ROW_HEIGHT) * ROW_HEIGHT
     plan = macro_plan(macros, width, height)
     keepout_area = union_area(rectangles(plan, width, height)) - macro_area
-    tap_area = (height / ROW_HEIGHT) * (width / TAP_DISTANCE + 2) * TAP_AREA
 
 print(f"floorplan: cells {cell_area:.0f} um2, spares {spare_area:.0f}, taps {tap_area:.0f}, "
       f"macros {macro_area:.0f}, keep-outs {keepout_area:.0f}")

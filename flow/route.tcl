@@ -17,7 +17,7 @@ set reports $::env(OUT)/reports
 file mkdir $reports
 
 if {$step eq "global"} {
-  read_db $::env(OUT)/4_1_cts.odb
+  read_db $::env(OUT)/4_2_test_hold.odb
 } else {
   read_db $::env(OUT)/5_1_grt.odb
 }

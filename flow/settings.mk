@@ -29,11 +29,15 @@ TIE_HI     := TIEHIx1_ASAP7_75t_L H
 TIE_LO     := TIELOx1_ASAP7_75t_L L
 
 # FLOORPLAN
-UTILIZATION  := 0.56
+# The die may be no larger than 56% utilization gives, so the rows are sized for 56.4%, inside the
+# specification's window of 56.0 to 56.5% at global placement. Placement buffers were 2.1% of the
+# cell area on this netlist (run r2: 172.6 of 8,146 um2). Spares are 2.4% of the placed cells, which
+# leaves about 2.1% of the final cell area once hold repair has added its cells.
+UTILIZATION  := 0.564
 ASPECT       := 1.0
 MACRO_HALO   := 2.0
-SPARE_SHARE  := 0.02
-REPAIR_SHARE := 0.03
+SPARE_SHARE  := 0.024
+REPAIR_SHARE := 0.021
 SITE         := asap7sc7p5t
 TAP_CELL     := TAPCELL_ASAP7_75t_L
 TAP_DISTANCE := 25

@@ -9,8 +9,9 @@ SETTINGS = "flow/settings.mk"
 SLVT_LIMIT = 0.35
 SPARE_KINDS = ["tie", "nand2", "nor2", "inv", "xor2", "aoi22", "flop"]
 
-# The spare share is about 2% of cell area. A quarter either way is taken as about.
-SPARE_TOLERANCE = 0.25
+# Spares are about 2% of the final cell area, and no less than 1.9% once hold repair has grown it
+SPARE_MIN = 0.019
+SPARE_MAX = 0.025
 
 # Most groups stand over the Gabor array. The small clusters must stay beside the unit that a
 # stepping-B change will patch, since a long wire to a spare costs the change its timing.
@@ -41,7 +42,6 @@ def settings():
 # INPUTS
 try:
     flow = settings()
-    spare_share = float(flow["SPARE_SHARE"])
     tap_cell = flow["TAP_CELL"]
     tech = Tech()
     design = Design(tech)
@@ -85,8 +85,9 @@ for inst in spares:
 cell_area = sum(area(inst) for inst in logic)
 spare_area = sum(area(inst) for inst in spares)
 share = spare_area / cell_area
-report("spare area", abs(share - spare_share) <= SPARE_TOLERANCE * spare_share,
-       f"{spare_area:.1f} of {cell_area:.1f} um2, {100 * share:.2f}% (aim {100 * spare_share:.1f}%)")
+report("spare area", SPARE_MIN <= share <= SPARE_MAX,
+       f"{spare_area:.1f} of {cell_area:.1f} um2, {100 * share:.2f}% "
+       f"(allowed {100 * SPARE_MIN:.1f}% to {100 * SPARE_MAX:.1f}%)")
 broken = [f"{region}_{index}" for (region, index), kinds in groups.items() if sorted(kinds) != sorted(SPARE_KINDS)]
 report("spare groups", groups and not broken,
        f"{len(groups)} groups of {len(SPARE_KINDS)} cells"

@@ -6,10 +6,10 @@ from openroad import Design, Tech
 
 SETTINGS = "flow/settings.mk"
 
-# Utilization over the rows is held to the 56% ceiling, with a floor 2 points below it. The floor
-# catches a die that has grown past what the cells need, and 2 points covers the error of the
-# floorplan's estimate of buffers and taps at global placement.
-UTILIZATION_FLOOR = 0.54
+# Die cost sets the outline, so utilization over the rows must be at least 56% and is held within
+# 56.0 to 56.5%
+UTILIZATION_FLOOR = 0.560
+UTILIZATION_CEILING = 0.565
 
 PIN_SIDES = [
     (["pxa_*", "pxb_*"], "west"),
@@ -73,8 +73,9 @@ def area(box):
 row_area = sum(area(row.getBBox()) for row in rows)
 cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells) / dbu / dbu
 ratio = cell_area / row_area
-report("utilization", UTILIZATION_FLOOR <= ratio <= utilization,
-       f"{100 * ratio:.1f}% of {row_area:.0f} um2 of rows, allowed {100 * UTILIZATION_FLOOR:.0f}% to {100 * utilization:.0f}%")
+report("utilization", UTILIZATION_FLOOR <= ratio <= UTILIZATION_CEILING,
+       f"{100 * ratio:.2f}% of {row_area:.0f} um2 of rows, allowed {100 * UTILIZATION_FLOOR:.1f}% to "
+       f"{100 * UTILIZATION_CEILING:.1f}%, floorplan sized for {100 * utilization:.1f}%")
 
 # KEEP-OUTS
 margin = int(round(halo * dbu))
