@@ -12,6 +12,33 @@ CLOCK_PERIOD_PS := 909
 export TOP RTL_FILES OUT CLOCK_PERIOD_PS
 
 SDC := constraints/func.sdc constraints/func_scan.sdc
+TEST_SDC := constraints/capture.sdc constraints/shift.sdc constraints/scan_ports.sdc
+
+# STAGE SIGNATURES
+# A stage reruns when the content of its scripts and inputs, or a setting that its scripts read,
+# has changed, never for a file's date. A signature seen for the first time is dated at the epoch,
+# so that stages already in a restored build folder are kept.
+SIG := $(OUT)/.signatures
+SIG_1_synth        := flow/synth.tcl $(RTL_FILES)
+SIG_2_1_floorplan  := flow/floorplan.py $(SDC)
+SIG_2_3_pins       := flow/pins.tcl $(SDC)
+SIG_2_4_taps       := flow/taps.tcl
+SIG_2_5_pdn        := flow/pdn.tcl
+SIG_3_1_scan       := flow/scan_replace.py
+SIG_3_2_global     := flow/global_place.tcl $(SDC)
+SIG_3_3_spares     := flow/spares.py
+SIG_3_4_chains     := flow/scan_chains.py
+SIG_3_5_repair     := flow/repair.tcl $(SDC)
+SIG_3_6_detail     := flow/detail_place.tcl $(SDC)
+SIG_macro_views    := scripts/macro_views.py
+
+.PHONY: FORCE
+$(SIG)/%: FORCE
+	@mkdir -p $(SIG)
+	@python3 flow/signature.py $(SIG_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; \
+	 elif [ -f $@ ]; then mv $@.new $@; echo "signature of $* changed"; \
+	 else mv $@.new $@; touch -d @0 $@; fi
 
 OPENROAD = openroad -no_init -exit
 PYTHON_DB = openroad -no_init -exit -python
@@ -44,34 +71,34 @@ signoff-bench: macro-views
 
 # SYNTHESIS
 synth: $(OUT)/1_synth.v
-$(OUT)/1_synth.v: $(RTL_FILES) flow/synth.tcl flow/settings.mk
+$(OUT)/1_synth.v: $(SIG)/1_synth
 	mkdir -p $(OUT) $(LOG)
 	yosys -q -l $(LOG)/1_synth.log -c flow/synth.tcl
 
 # FLOORPLAN
 floorplan: $(OUT)/2_5_pdn.odb
-$(OUT)/2_1_floorplan.odb: $(OUT)/1_synth.v flow/floorplan.py flow/load.tcl
+$(OUT)/2_1_floorplan.odb: $(OUT)/1_synth.v $(SIG)/2_1_floorplan
 	$(PYTHON_DB) flow/floorplan.py 2>&1 | tee $(LOG)/2_1_floorplan.log
-$(OUT)/2_3_pins.odb: $(OUT)/2_1_floorplan.odb flow/pins.tcl
+$(OUT)/2_3_pins.odb: $(OUT)/2_1_floorplan.odb $(SIG)/2_3_pins
 	$(OPENROAD) flow/pins.tcl 2>&1 | tee $(LOG)/2_3_pins.log
-$(OUT)/2_4_taps.odb: $(OUT)/2_3_pins.odb flow/taps.tcl
+$(OUT)/2_4_taps.odb: $(OUT)/2_3_pins.odb $(SIG)/2_4_taps
 	$(OPENROAD) flow/taps.tcl 2>&1 | tee $(LOG)/2_4_taps.log
-$(OUT)/2_5_pdn.odb: $(OUT)/2_4_taps.odb flow/pdn.tcl
+$(OUT)/2_5_pdn.odb: $(OUT)/2_4_taps.odb $(SIG)/2_5_pdn
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOG)/2_5_pdn.log
 
 # PLACEMENT
 place: $(OUT)/3_6_detail.odb
-$(OUT)/3_1_scan.odb: $(OUT)/2_5_pdn.odb flow/scan_replace.py
+$(OUT)/3_1_scan.odb: $(OUT)/2_5_pdn.odb $(SIG)/3_1_scan
 	$(PYTHON_DB) flow/scan_replace.py $< $@ 2>&1 | tee $(LOG)/3_1_scan.log
-$(OUT)/3_2_global.odb: $(OUT)/3_1_scan.odb flow/global_place.tcl $(SDC)
+$(OUT)/3_2_global.odb: $(OUT)/3_1_scan.odb $(SIG)/3_2_global
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOG)/3_2_global.log
-$(OUT)/3_3_spares.odb: $(OUT)/3_2_global.odb flow/spares.py
+$(OUT)/3_3_spares.odb: $(OUT)/3_2_global.odb $(SIG)/3_3_spares
 	$(PYTHON_DB) flow/spares.py $< $@ 2>&1 | tee $(LOG)/3_3_spares.log
-$(OUT)/3_4_chains.odb: $(OUT)/3_3_spares.odb flow/scan_chains.py
+$(OUT)/3_4_chains.odb: $(OUT)/3_3_spares.odb $(SIG)/3_4_chains
 	$(PYTHON_DB) flow/scan_chains.py $< $@ 2>&1 | tee $(LOG)/3_4_chains.log
-$(OUT)/3_5_repair.odb: $(OUT)/3_4_chains.odb flow/repair.tcl
+$(OUT)/3_5_repair.odb: $(OUT)/3_4_chains.odb $(SIG)/3_5_repair
 	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(LOG)/3_5_repair.log
-$(OUT)/3_6_detail.odb: $(OUT)/3_5_repair.odb flow/detail_place.tcl
+$(OUT)/3_6_detail.odb: $(OUT)/3_5_repair.odb $(SIG)/3_6_detail
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(LOG)/3_6_detail.log
 
 # REPORTS
@@ -137,16 +164,30 @@ include flow/stepping_b.mk
 .PHONY: macro-views
 MACRO_VIEWS := $(foreach macro,$(MACROS),$(OUT)/macros/$(macro).lib)
 macro-views: $(MACRO_VIEWS)
-$(OUT)/macros/%.lib: $(LIB_DIR)/%.lib scripts/macro_views.py
+$(OUT)/macros/%.lib: $(LIB_DIR)/%.lib $(SIG)/macro_views
 	mkdir -p $(dir $@)
 	python3 scripts/macro_views.py $< $@
 
 # SIGN-OFF
-# Every stage to GDS, the sign-off command on it, and the project's own checks
-.PHONY: signoff test-scan
-signoff: final report-final macro-views power-sources test-units check-floorplan check-cells test-scan
+# Both steppings from an empty build folder: A to GDS through its timing ECO, then B from A's
+# routed database. Each is judged by the sign-off command and by the project's own checks, and
+# both are run before the verdict is returned.
+.PHONY: signoff checks-a test-scan report-hold-cells
+signoff: checks-a checks-b
+	status=0; \
+	signoff run signoff/uppingham.toml -D out=$(OUT) -j $(THREADS) --record || status=1; \
+	signoff run signoff/uppingham_b.toml -D out=$(B_OUT) -D a_final=$(A_FINAL) -j $(THREADS) --record || status=1; \
+	exit $$status
+
+checks-a: final report-final macro-views power-sources test-units check-floorplan check-cells test-scan report-hold-cells
 	CLOCK_STAGE=6_final $(MAKE) report-clock
-	signoff run signoff/uppingham.toml -D out=$(OUT) -j $(THREADS)
 
 test-scan: $(OUT)/6_final.odb
 	tests/scan_shift/run.sh $<
+
+# Hold cells by the class of the endpoint that each chain of them pads
+SIG_hold_cells := scripts/hold_cells.py $(SDC)
+report-hold-cells: $(OUT)/reports/hold_cells.txt
+$(OUT)/reports/hold_cells.txt: $(OUT)/6_final.odb $(SIG)/hold_cells
+	mkdir -p $(OUT)/reports $(LOG)
+	$(PYTHON_DB) scripts/hold_cells.py $< $@ 2>&1 | tee $(LOG)/hold_cells.log

@@ -429,33 +429,39 @@ Core size
 
 Utilization is the standard-cell area, spares and tap cells included, over
 the area of the placement rows, measured at global placement. Rows stop 2 um
-short of every macro. The target is 56%, and it is also the ceiling because
-die cost sets it.
+short of every macro. Die cost sets the outline: the die may be no larger than
+56% utilization gives, so the measured utilization must be at least 56.0%, and
+it is held within 56.0% to 56.5%. The outline is at most 26,500 um².
 
 The macros take 3 x 351.1 + 3 x 102.1 + 2 x 1,404.5 + 2 x 702.2 + 2 x 1,556.1
-= 8,685 um². A 2 um keep-out ring around a macro of w x h takes
-4 (w + h) + 16 um², 2,987 um² for all twelve. No keep-out is needed on a side
-that lies on the core boundary. With the maps in the north-west corner and
-the field lines below them, these are the outer and top sides of the western
-map, the top of the other map, the outer side of the field lines, the tops of
-both kernel banks and the outer sides of the two east macros, 310 um of edge
-in all. With their corners they save about 680 um², which leaves about
-2,307 um² of keep-outs.
+= 8,685 um². A 2 um keep-out ring around each macro is needed only on the
+sides that face rows, which leaves 1,688 um² of keep-outs with the macro plan
+below.
+
+The flow sizes the core from the synthesized netlist. Flops are counted as
+their scan twins and synthesis buffers are left out, since placement removes
+them. The buffers that timing-driven placement adds, the spares and the tap
+cells are added as shares measured on this netlist. The figures for the
+frozen netlist are:
 
 =====================================================  ==============
 item                                                   area (um²)
 =====================================================  ==============
-standard cells, spares and taps (estimate)             6,700
-placement rows at 56% (6,700 / 0.56)                   11,964
-macros                                                 8,685
-keep-outs                                              2,307
-core                                                   22,956
+cells as placed, without buffers                        8,146
+placement buffers, 2.1% of the cells                      169
+spares, 2.4% of the cells and taps                        202
+tap cells, 0.72% of the rows                              111
+rows at 56.4%                                          15,298
+macros                                                  8,685
+keep-outs                                               1,688
+core, 160.272 x 160.380 um                             25,705
+die, 162.432 x 162.540 um                              26,402
 =====================================================  ==============
 
-A core of 160 x 144 um (23,040 um², aspect 1.11) holds this with rows of
-12,048 um², or 55.6% at the estimated cell area. The flow sizes the die and
-core from the synthesized cell area by the same rule, so these figures are
-estimates until the first synthesis.
+The cell, buffer, spare and tap figures are measured at global placement of
+the frozen netlist. Rows are planned at 56.4% so that the rounding of the core
+to whole sites and rows keeps the measurement inside the window. The rows
+came out at 15,283 um², which gives 56.46% (``make check-floorplan``).
 
 Power grid
 ~~~~~~~~~~

@@ -8,9 +8,11 @@ CTS_HOLD_MARGIN      := 15
 CTS_OPTIONS          ?=
 
 # TEST-MODE HOLD
-# Capture and shift are repaired with more margin than func, since routing is not repaired for them.
-# Func slack may fall by no more than the tolerance while they are.
-TEST_HOLD_MARGIN     := 20
+# Capture and shift share func's flop-to-flop paths, which func has repaired to 15 ps. Their own
+# margin stays below that, or every such path is padded again (4,895 endpoints at 20 ps on run r2).
+# What routing takes from them is left to the timing ECO. Func slack may fall by no more than the
+# tolerance while they are repaired.
+TEST_HOLD_MARGIN     := 10
 TEST_HOLD_TOLERANCE  := 2
 
 # Clock slew is judged at TT against 60 ps. On the placement estimate after the tree, the slowest
@@ -25,10 +27,10 @@ ROUTE_SLACK_LIMIT  := 45
 ROUTE_ITERATIONS   := 40
 ECO_HOLD_MARGIN    := 5
 
-# The timing ECO's detailed route revisits every tile, about 18 minutes a pass on this design.
-# ROUTED_STAGE=5_2_route takes the detailed route to fill without it.
+# The timing ECO pads test-mode hold misses with HB4 cells, counted at 20 ps each, their delay at FF
 ROUTED_STAGE       ?= 5_3_eco
 TEST_DELAY_CELL    := HB4xp67_ASAP7_75t_L
+ECO_DELAY_PER_CELL := 20
 
 # FILL AND STREAM
 FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
@@ -38,55 +40,80 @@ CELL_GDS   := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/g
 CLOCK_STAGE ?= 4_1_cts
 
 export CTS_ROOT_BUFFER CTS_BUFFERS HOLD_CELLS SETUP_MARGIN CTS_HOLD_MARGIN CTS_OPTIONS TEST_HOLD_MARGIN TEST_HOLD_TOLERANCE CLOCK_SLEW_TARGET
-export TYPICAL_LIBS ROUTING_ADJUSTMENT ROUTE_HOLD_MARGIN ROUTE_SLACK_LIMIT ROUTE_ITERATIONS ECO_HOLD_MARGIN TEST_DELAY_CELL ROUTED_STAGE FILL_CELLS CELL_GDS CLOCK_STAGE
+export TYPICAL_LIBS ROUTING_ADJUSTMENT ROUTE_HOLD_MARGIN ROUTE_SLACK_LIMIT ROUTE_ITERATIONS ECO_HOLD_MARGIN TEST_DELAY_CELL ECO_DELAY_PER_CELL ROUTED_STAGE FILL_CELLS CELL_GDS CLOCK_STAGE
 
 HANDOFF := $(OUT)/handoff
-TEST_SDC := constraints/capture.sdc constraints/shift.sdc constraints/scan_ports.sdc
 KLAYOUT = klayout -b -r
 
 .PHONY: cts grt route eco final report-final report-clock power-sources views handoff
 
+SIG_4_1_cts        := flow/cts.tcl $(SDC)
+SIG_4_2_test_hold  := flow/test_hold.tcl $(SDC) $(TEST_SDC)
+SIG_clock_report   := flow/clock_report.tcl $(SDC)
+SIG_5_1_grt        := flow/route.tcl $(SDC)
+SIG_5_2_route      := flow/route.tcl $(SDC)
+SIG_5_2_extract    := flow/extract.tcl
+SIG_5_3_eco        := flow/eco_timing.tcl $(SDC) $(TEST_SDC)
+SIG_5_3_route_held := flow/route_held.py
+SIG_6_final        := flow/final.tcl
+SIG_6_gds          := flow/gds.py
+SIG_6_report       := flow/report_final.tcl $(SDC)
+SIG_power_sources  := scripts/power_sources.py
+SIG_views          := flow/views.tcl $(SDC) $(TEST_SDC)
+
 # CLOCK TREE
 cts: $(OUT)/4_1_cts.odb
-$(OUT)/4_1_cts.odb: $(OUT)/3_6_detail.odb flow/cts.tcl $(SDC)
+$(OUT)/4_1_cts.odb: $(OUT)/3_6_detail.odb $(SIG)/4_1_cts
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG)/4_1_cts.log
 
 # TEST-MODE HOLD
-$(OUT)/4_2_test_hold.odb: $(OUT)/4_1_cts.odb flow/test_hold.tcl $(TEST_SDC)
-	TEST_HOLD_STEP=repair $(OPENROAD) flow/test_hold.tcl 2>&1 | tee $(LOG)/4_2_test_hold.log
+$(OUT)/4_2_test_hold.odb: $(OUT)/4_1_cts.odb $(SIG)/4_2_test_hold
+	TEST_HOLD_STEP=baseline $(OPENROAD) flow/test_hold.tcl 2>&1 | tee $(LOG)/4_2_test_hold.log
+	TEST_HOLD_STEP=repair $(OPENROAD) flow/test_hold.tcl 2>&1 | tee -a $(LOG)/4_2_test_hold.log
 	TEST_HOLD_STEP=check $(OPENROAD) flow/test_hold.tcl 2>&1 | tee -a $(LOG)/4_2_test_hold.log || { rm -f $@; exit 1; }
 
 # The tree is judged at all three corners before routing, and clock slew at TT must meet its target
-$(OUT)/reports/clock_4_2_test_hold.txt: $(OUT)/4_2_test_hold.odb flow/clock_report.tcl
+$(OUT)/reports/clock_4_2_test_hold.txt: $(OUT)/4_2_test_hold.odb $(SIG)/clock_report
 	CLOCK_STAGE=4_2_test_hold $(MAKE) report-clock
 
 # ROUTING
 # Global routing is judged on its own. Detailed routing refuses a global route with overflow.
 grt: $(OUT)/5_1_grt.odb
-$(OUT)/5_1_grt.odb: $(OUT)/4_2_test_hold.odb $(OUT)/reports/clock_4_2_test_hold.txt flow/route.tcl
+$(OUT)/5_1_grt.odb: $(OUT)/4_2_test_hold.odb $(OUT)/reports/clock_4_2_test_hold.txt $(SIG)/5_1_grt
 	ROUTE_STEP=global $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOG)/5_1_grt.log
 
 route: $(OUT)/5_2_route.odb
-$(OUT)/5_2_route.odb: $(OUT)/5_1_grt.odb flow/route.tcl
+$(OUT)/5_2_route.odb: $(OUT)/5_1_grt.odb $(SIG)/5_2_route
 	ROUTE_STEP=detail $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOG)/5_2_route.log
 
 # TIMING ECO
-# Extracted in a session of its own, then repaired on the routed wires and routed again where needed
-$(OUT)/5_2_route.spef: $(OUT)/5_2_route.odb flow/extract.tcl
+# Extracted in a session of its own. Each test mode lists its hold misses in a session of its own,
+# and the repair session pads them and repairs func. Only the nets that changed are routed again,
+# with every other net held as it is.
+$(OUT)/5_2_route.spef: $(OUT)/5_2_route.odb $(SIG)/5_2_extract
 	EXTRACT_STAGE=5_2_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOG)/5_2_extract.log
+$(OUT)/reports/eco_%.txt: $(OUT)/5_2_route.odb $(OUT)/5_2_route.spef $(SIG)/5_3_eco
+	ECO_STEP=find ECO_MODE=$* $(OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(LOG)/5_3_eco_$*.log
 eco: $(OUT)/5_3_eco.odb
-$(OUT)/5_3_eco.odb: $(OUT)/5_2_route.odb $(OUT)/5_2_route.spef flow/eco_timing.tcl $(SDC)
-	$(OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(LOG)/5_3_eco.log
+$(OUT)/5_3_eco.odb: $(OUT)/5_2_route.odb $(OUT)/5_2_route.spef $(OUT)/reports/eco_capture.txt $(OUT)/reports/eco_shift.txt \
+  $(SIG)/5_3_eco $(SIG)/5_3_route_held
+	rm -f $(OUT)/5_3_eco_placed.odb
+	ECO_STEP=repair $(OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(LOG)/5_3_eco.log
+	if [ -f $(OUT)/5_3_eco_placed.odb ]; then \
+	  HELD_SOURCE=$(OUT)/5_3_eco_placed.odb HELD_NETS=$(OUT)/reports/eco_nets.txt HELD_REPORT=$(OUT)/reports/eco_drc.rpt \
+	  HELD_TARGET=$@ $(PYTHON_DB) flow/route_held.py 2>&1 | tee $(LOG)/5_3_route_held.log; \
+	fi
+	test -f $@
 
 # FINAL
 final: $(OUT)/6_final.odb $(OUT)/6_final.gds
-$(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v &: $(OUT)/$(ROUTED_STAGE).odb flow/final.tcl
+$(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v &: $(OUT)/$(ROUTED_STAGE).odb $(SIG)/6_final
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOG)/6_final.log
-$(OUT)/6_final.gds: $(OUT)/6_final.def flow/gds.py
+$(OUT)/6_final.gds: $(OUT)/6_final.def $(SIG)/6_gds
 	$(KLAYOUT) flow/gds.py 2>&1 | tee $(LOG)/6_gds.log
 
 # REPORTS
-$(OUT)/6_final.spef: $(OUT)/6_final.odb flow/report_final.tcl $(SDC)
+$(OUT)/6_final.spef: $(OUT)/6_final.odb $(SIG)/6_report
 	$(OPENROAD) flow/report_final.tcl 2>&1 | tee $(LOG)/6_report.log
 report-final: $(OUT)/6_final.spef
 
@@ -104,7 +131,7 @@ report-clock: flow/clock_report.tcl
 # Sign-off feeds static IR where the chip's M8 straps cross the M7 straps of this database
 POWER_SOURCES := signoff/uppingham.sources.toml
 power-sources: $(POWER_SOURCES)
-$(POWER_SOURCES): $(OUT)/6_final.odb scripts/power_sources.py
+$(POWER_SOURCES): $(OUT)/6_final.odb $(SIG)/power_sources
 	$(PYTHON_DB) scripts/power_sources.py $< $@ 2>&1 | tee $(LOG)/power_sources.log
 
 # HAND-OFF VIEWS
@@ -112,10 +139,10 @@ views: $(HANDOFF)/$(TOP)_SS.lib $(HANDOFF)/$(TOP)_TT.lib $(HANDOFF)/$(TOP)_FF.li
   $(HANDOFF)/func.sdc $(HANDOFF)/capture.sdc $(HANDOFF)/shift.sdc $(HANDOFF)/$(TOP).lef
 handoff: views
 
-$(HANDOFF)/$(TOP)_%.lib: $(OUT)/6_final.spef flow/views.tcl $(SDC)
+$(HANDOFF)/$(TOP)_%.lib: $(OUT)/6_final.spef $(SIG)/views
 	VIEW=liberty VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG)/views_$*.log
-$(HANDOFF)/%.sdc: $(OUT)/6_final.spef flow/views.tcl constraints/%.sdc constraints/func_scan.sdc constraints/scan_ports.sdc
+$(HANDOFF)/%.sdc: $(OUT)/6_final.spef $(SIG)/views
 	VIEW=sdc VIEW_MODE=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG)/views_$*.log
 $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).spef $(HANDOFF)/$(TOP).gds &: \
-  $(OUT)/6_final.spef $(OUT)/6_final.gds flow/views.tcl
+  $(OUT)/6_final.spef $(OUT)/6_final.gds $(SIG)/views
 	VIEW=physical $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG)/views_physical.log

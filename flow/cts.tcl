@@ -177,12 +177,4 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 report_design_area
-
-# The test-mode hold stage compares func slack against these
-file mkdir $::env(OUT)/reports
-set channel [open $::env(OUT)/reports/cts_slack.txt w]
-foreach corner {slow fast} {
-  puts -nonewline $channel "[sta::worst_slack -scene $corner -max] [sta::worst_slack -scene $corner -min] "
-}
-close $channel
 write_db $::env(OUT)/4_1_cts.odb

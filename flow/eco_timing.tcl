@@ -10,24 +10,25 @@ foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
   read_liberty -corner fast $lib
 }
 
-read_db $::env(OUT)/5_2_route.odb
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-read_sdc constraints/func_scan.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use $::env(DONT_USE)
-
+set step $::env(ECO_STEP)
 set reports $::env(OUT)/reports
 file mkdir $reports
+
+read_db $::env(OUT)/5_2_route.odb
+set ::clock_tree_built 1
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
 # The SPEF comes from a session of its own, since extraction here would drop the router's patches
-read_spef -corner slow $::env(OUT)/5_2_route.spef
-read_spef -corner fast $::env(OUT)/5_2_route.spef
+proc read_parasitics {} {
+  read_spef -corner slow $::env(OUT)/5_2_route.spef
+  read_spef -corner fast $::env(OUT)/5_2_route.spef
+}
 
 proc slack_line {label} {
-  set line [format "%-8s" $label]
+  set line [format "%-16s" $label]
   foreach corner {slow fast} {
     append line [format "  %s setup %7.1f ps  hold %7.1f ps" $corner \
       [sta::worst_slack -scene $corner -max] [sta::worst_slack -scene $corner -min]]
@@ -35,8 +36,39 @@ proc slack_line {label} {
   return $line
 }
 
+# TEST-MODE MISSES
+# Each test mode is timed in a session of its own. Every hold or removal check under the margin
+# is written down with its worst slack over both corners, for the repair session to pad.
+if {$step eq "find"} {
+  set mode $::env(ECO_MODE)
+  read_sdc constraints/$mode.sdc
+  read_sdc constraints/scan_ports.sdc
+  read_parasitics
+  set found [dict create]
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -scene $corner -slack_max $::env(ECO_HOLD_MARGIN) \
+                    -group_path_count 10000 -endpoint_path_count 1] {
+      set pin [get_full_name [$path pin]]
+      set slack [get_property $path slack]
+      if {![dict exists $found $pin] || $slack < [dict get $found $pin]} {
+        dict set found $pin $slack
+      }
+    }
+  }
+  set file [open $reports/eco_$mode.txt w]
+  dict for {pin slack} $found {
+    puts $file [format "%s %.1f" $pin $slack]
+  }
+  close $file
+  puts [format "eco: %s %s, %d endpoints under %s ps of hold" [slack_line $mode] "" [dict size $found] $::env(ECO_HOLD_MARGIN)]
+  exit
+}
+
+read_sdc constraints/func.sdc
+read_sdc constraints/func_scan.sdc
+read_parasitics
 set summary [open $reports/eco_timing.txt w]
-puts $summary [slack_line before]
+puts $summary [slack_line "func before"]
 
 # PIN SNAPSHOT
 # A net whose pins change or move loses its wires and is routed again. The rest keep theirs.
@@ -58,89 +90,94 @@ foreach net [$block getNets] {
   dict set before [$net getName] [net_pins $net]
 }
 global_route -start_incremental -allow_congestion
-
-# TEST-MODE PATHS
-# Hold from the scan inputs and removal at the reset synchronizers' first stages are timed only in
-# capture and shift, which this session does not load. Unrepaired, they missed by up to 51 ps at SS
-# and 43 ps at FF, so each such pin gets two delay cells (about 30 ps each at FF).
-proc test_mode_loads {port} {
-  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
-  set loads {}
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach term [$net getITerms] {
-      if {![$term isInputSignal]} continue
-      set inst [$term getInst]
-      set pin [[$term getMTerm] getName]
-      if {$pin eq "SI" || $pin eq "RESETN"} {
-        lappend loads [list [$inst getName]/$pin [$net getName]]
-      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      }
-    }
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend fixed $inst
   }
-  return $loads
 }
 
-set delay_cells 0
-foreach port [concat [lmap index {0 1 2 3 4 5 6 7} {string cat "scan_in\[$index\]"}] core_rst_n ring_rst_n] {
-  foreach load [test_mode_loads $port] {
-    lassign $load pin net
-    foreach stage {a b} {
-      set name eco_delay_${delay_cells}_$stage
-      insert_buffer -buffer_cell $::env(TEST_DELAY_CELL) -net [get_nets $net] -load_pins [get_pins $pin] \
-        -buffer_name $name -net_name ${name}_net
-      set net ${name}_net
+# TEST-MODE PADDING
+# Func does not time these checks, so each pin gets a chain of delay cells sized from the miss
+set misses [dict create]
+foreach mode {capture shift} {
+  set file [open $reports/eco_$mode.txt]
+  foreach line [split [string trim [read $file]] "\n"] {
+    if {$line eq ""} continue
+    lassign $line pin slack
+    if {![dict exists $misses $pin] || $slack < [dict get $misses $pin]} {
+      dict set misses $pin $slack
     }
-    puts $summary "delay cells before $pin"
+  }
+  close $file
+}
+set delay_cells 0
+dict for {pin slack} $misses {
+  set count [expr {int(ceil(($::env(ECO_HOLD_MARGIN) - $slack) / $::env(ECO_DELAY_PER_CELL)))}]
+  set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+  for {set index 0} {$index < $count} {incr index} {
+    set name eco_delay_$delay_cells
+    insert_buffer -buffer_cell $::env(TEST_DELAY_CELL) -net [get_nets $net] -load_pins [get_pins $pin] \
+      -buffer_name $name -net_name ${name}_net
+    set net ${name}_net
     incr delay_cells
   }
-}
-if {$delay_cells != 10} {
-  error "eco: expected 10 scan-input and reset loads, found $delay_cells"
+  puts $summary [format "test modes: %s at %.1f ps, %d delay cells" $pin $slack $count]
 }
 
-# REPAIR
+# FUNC REPAIR
 if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $::env(ECO_HOLD_MARGIN)} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
   unset_dont_use $::env(HOLD_CELLS)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
   set_dont_use $::env(HOLD_CELLS)
 }
+
+# Only new and resized cells move, so that routed neighbours keep their wires
+foreach inst $fixed {
+  $inst setPlacementStatus LOCKED
+}
 detailed_placement
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-set rerouted 0
+set changed {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
+  lappend changed $net
+}
+puts $summary "delay cells for test modes: $delay_cells"
+puts $summary "nets to route again: [llength $changed]"
+puts $summary [slack_line "func after"]
+close $summary
+puts [exec cat $reports/eco_timing.txt]
+
+set file [open $reports/eco_nets.txt w]
+foreach net $changed {
+  puts $file [$net getName]
+}
+close $file
+
+# Nothing changed: the routed database stands as it is
+if {![llength $changed]} {
+  write_db $::env(OUT)/5_3_eco.odb
+  exit
+}
+
+# GUIDES AND ACCESS POINTS
+# The changed nets get new guides from the incremental global router and access points for every
+# pin, which the held-net route reuses
+foreach net $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr rerouted
 }
-puts $summary "nets routed again: $rerouted"
 global_connect
 global_route -end_incremental -allow_congestion
-
-# DETAILED ROUTE
-detailed_route \
-  -output_drc $reports/eco_drc.rpt \
-  -droute_end_iter $::env(ROUTE_ITERATIONS) \
-  -save_guide_updates \
-  -verbose 1
-
-set channel [open $reports/eco_drc.rpt]
-set violations [regexp -all -line {^violation type} [read $channel]]
-close $channel
-puts $summary "router violations: $violations"
-close $summary
-puts [exec cat $reports/eco_timing.txt]
-if {$violations} {
-  write_db $::env(OUT)/5_3_eco_violations.odb
-  error "eco: $violations violations left; see $reports/eco_drc.rpt"
-}
-write_db $::env(OUT)/5_3_eco.odb
+pin_access
+write_db $::env(OUT)/5_3_eco_placed.odb

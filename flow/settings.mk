@@ -18,7 +18,8 @@ vt_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
 SLOW_LIBS := $(call vt_libs,LVT,SS) $(call vt_libs,SLVT,SS)
 FAST_LIBS := $(call vt_libs,LVT,FF) $(call vt_libs,SLVT,FF)
 
-THREADS ?= 4
+# Runs repeat exactly only at one thread count, so the flow is pinned at eight
+THREADS ?= 8
 
 # SYNTHESIS
 # DFFHQx4 and the latches have no scan twin. SDF and ICG cells are placed only on purpose.

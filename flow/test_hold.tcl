@@ -32,7 +32,7 @@ proc slacks {} {
 }
 
 set ::clock_tree_built 1
-if {$step eq "repair"} {
+if {$step ne "check"} {
   read_db $::env(OUT)/4_1_cts.odb
 } else {
   read_db $::env(OUT)/4_2_test_hold.odb
@@ -48,6 +48,17 @@ set_wire_rc -clock -layer M5
 if {$step eq "repair"} {
   read_sdc constraints/capture.sdc
   read_sdc constraints/scan_ports.sdc
+
+  # Func repairs hold on every functional data pin with func's setup in view. Padded here, where
+  # setup has 10 ns, those paths lost 13 ps of func setup at SS (run a3), so only the scan inputs
+  # and the asynchronous pins are repaired in the test modes.
+  set functional {}
+  foreach pin [all_registers -data_pins] {
+    if {[get_property $pin lib_pin_name] ne "SI"} {
+      lappend functional $pin
+    }
+  }
+  set_false_path -hold -to $functional
   estimate_parasitics -placement
   set summary [open $reports/test_hold.txt w]
   puts $summary [slack_line "capture before"]
@@ -74,13 +85,22 @@ if {$step eq "repair"} {
   exit
 }
 
-# FUNCTIONAL MODE AGAIN
-# The test-mode delay cells sit on paths that func does not time for hold, and legalization moved
-# their neighbours a little, so func setup and hold must come back as the tree stage left them.
+# FUNCTIONAL MODE
+# Func slack is read in a session of its own before and after, because the tree stage's session
+# reads the port budgets differently (+1.3 ps of setup at SS there, -11.6 ps fresh, run a4).
 read_sdc constraints/func.sdc
 read_sdc constraints/func_scan.sdc
 estimate_parasitics -placement
-set channel [open $reports/cts_slack.txt]
+if {$step eq "baseline"} {
+  set channel [open $reports/func_4_1_cts.txt w]
+  puts $channel [slacks]
+  close $channel
+  exit
+}
+
+# The test-mode delay cells sit on paths that func does not time for hold, and legalization moved
+# their neighbours a little, so func setup and hold must come back as the tree stage left them.
+set channel [open $reports/func_4_1_cts.txt]
 set before [read $channel]
 close $channel
 set after [slacks]
