@@ -67,7 +67,7 @@ unit-all: test-units
 	tests/unit/output/run.sh
 
 signoff-bench: macro-views
-	signoff run signoff/uppingham.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/test
+	signoff run signoff/uppingham.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/test
 
 # SYNTHESIS
 synth: $(OUT)/1_synth.v
@@ -173,13 +173,13 @@ $(OUT)/macros/%.lib: $(LIB_DIR)/%.lib $(SIG)/macro_views
 # routed database. Each is judged by the sign-off command and by the project's own checks, and
 # both are run before the verdict is returned.
 .PHONY: signoff checks-a test-scan report-hold-cells
-signoff: checks-a checks-b
+signoff: checks-a synth-b eco-b macro-views-b checks-b
 	status=0; \
 	signoff run signoff/uppingham.toml -D out=$(OUT) -j $(THREADS) --record || status=1; \
 	signoff run signoff/uppingham_b.toml -D out=$(B_OUT) -D a_final=$(A_FINAL) -j $(THREADS) --record || status=1; \
 	exit $$status
 
-checks-a: final report-final macro-views power-sources test-units check-floorplan check-cells test-scan report-hold-cells
+checks-a: final report-final macro-views power-sources test-units check-floorplan check-cells test-scan report-hold-cells picture
 	CLOCK_STAGE=6_final $(MAKE) report-clock
 
 test-scan: $(OUT)/6_final.odb

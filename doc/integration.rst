@@ -3,9 +3,14 @@ Uppingham-GEF integration notes
 
 Uppingham-GEF is a flat hard block in ASAP7. It takes every fingerprint frame
 twice, on ``pxa`` and ``pxb``, returns minutiae records on ``mn``, and is
-programmed over the register ring as node ``NODE_ID`` (6). These notes cover
-what the chip must provide around the block and what it receives. Ports,
-registers and the ring protocol are specified in Uppingham-GEF interface.
+programmed over the register ring as node ``NODE_ID`` (6). Ports, registers
+and the ring protocol are specified in Uppingham-GEF interface, and the port
+budgets in Uppingham-GEF specification (Port budgets).
+
+The block comes in two steppings. Stepping A is the closed layout. Stepping B
+is a metal-only respin of A's routed database: spare cells are rewired for two
+changes, and every cell, pin, supply wire and layer below M1 stays as in A. The
+chip therefore sees one footprint, one pin list and one power grid for both.
 
 Clocks
 ------
@@ -19,29 +24,33 @@ port           ``func``            capture, shift   source
 
 The two clocks are asynchronous to each other, and the block has no clock
 output. The pixel and minutiae streams are timed on ``core_clk`` and the ring
-ports on ``ring_clk``, so the logic on the chip side of each port must run on
-the same clock. Port budgets count from the mean clock arrival at the block's
-port registers and are given in Uppingham-GEF specification (Port budgets).
+ports on ``ring_clk``, so the chip logic on each side of a port must run on
+the same clock as the block. Port budgets count from the mean clock arrival
+at the block's port registers.
 
 Resets
 ------
 
 ``core_rst_n`` and ``ring_rst_n`` are active low. Each is asserted
-asynchronously and released through a synchronizer inside the block.
+asynchronously and released through a two-stage synchronizer in its own
+domain.
 
+- A reset must be held for at least four cycles of its own clock, with that
+  clock running, because only the synchronizer's first stage clears
+  asynchronously and the logic takes the synchronized reset synchronously.
 - Either reset may be asserted alone, and the two may be released in either
   order.
-- A reset must be held for at least four cycles of its own clock, with that
-  clock running, because the logic takes the synchronized reset
-  synchronously.
+- The core leaves reset on the second ``core_clk`` edge after ``core_rst_n``
+  rises. The stream handshakes (``pxa_tready``, ``pxb_tready``,
+  ``mn_tvalid``) are low from the first ``core_clk`` edge after
+  ``core_rst_n`` falls until then.
 - The ring keeps working through a core reset. Requests to this node are
-  answered at once with an error response.
+  answered at once with an error response until the core's release has
+  crossed into the ring domain, two to three ring cycles after the core leaves
+  reset.
 - The core keeps processing through a ring reset. Flits that reach this node,
-  including those for other nodes, are dropped from the first ``ring_clk`` edge
-  after ``ring_rst_n`` falls until two ring cycles after its release.
-- The stream handshakes (``pxa_tready``, ``pxb_tready``, ``mn_tvalid``) are low
-  from the first ``core_clk`` edge after ``core_rst_n`` falls until the core
-  has left reset.
+  including those for other nodes, are dropped from the first ``ring_clk``
+  edge after ``ring_rst_n`` falls until two ring cycles after its release.
 
 The ring master must send its first flit at least four ring cycles after it
 releases the ring reset. A request to this node while an earlier one is in
@@ -55,45 +64,77 @@ both streams at the same frame, each at a pixel with ``tuser`` set, before
 ENABLE is set. The block cannot tell which ``pxb`` frame lost its map in the
 reset, so it relies on the sender for this.
 
-Power
------
-
-The block's supply pins are its VDD and VSS straps on M7. The block uses no
-wire above M7, so M8 and M9 are free for the chip grid over the whole block.
-
-We assume that the chip's M8 VDD and VSS straps cross the block horizontally
-every 12 um, alternating, with the first VDD strap 6 um above the die's lower
-edge (VDD at 6 + 24k um, VSS at 18 + 24k um). The block's M7 straps run the
-full height of the die, so every such strap lands on them. The block's static
-IR drop is judged with supply sources only at those crossings
-(``signoff/uppingham.sources.toml``, written by ``make power-sources``). A
-chip grid with a coarser M8 pitch will change the block's drop, and the block
-must then be checked again.
-
-The static IR limit is 2% of the supply per rail, and all of it is spent
-inside the block, from the M7 pins down. The drop in the chip grid down to
-the M8 straps is the integrator's and comes on top. The block's power is
-measured by the workload run, with 2.5 mW taken for each of the twelve SRAM
-macros. The kit's SRAM views carry placeholder clock-pin power, which sign-off
-leaves out (``make macro-views``) so that each macro counts exactly 2.5 mW.
-
 Pins
 ----
 
-=======  =================================================================  =====
-edge     pins                                                               count
-=======  =================================================================  =====
-west     ``pxa_tdata``, ``pxa_tvalid``, ``pxa_tuser``, ``pxa_tlast``,       24
-         ``pxa_tready`` and the same five of ``pxb``
-north    ``ring_in_valid``, ``ring_in_op``, ``ring_in_node``,               104
-         ``ring_in_addr``, ``ring_in_data`` and the same five of
-         ``ring_out``
-east     ``mn_tdata``, ``mn_tvalid``, ``mn_tlast``, ``mn_tready``           35
-south    ``core_clk``, ``ring_clk``, ``core_rst_n``, ``ring_rst_n``,        22
-         ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-=======  =================================================================  =====
+Pins sit on the die edge in the order of the LEF. Counts and layers below are
+those of the layout on which stepping B was tried (``build/uppingham_r2``).
+The layout checks of stepping B keep every pin's shape, edge and order as in
+A.
 
-``core_clk`` enters at the centre of the south edge, where its tree starts.
+=======  ========  =================================================================  =====
+edge     layer     pins                                                               count
+=======  ========  =================================================================  =====
+west     M4        ``pxa_tdata``, ``pxa_tvalid``, ``pxa_tuser``, ``pxa_tlast``,       24
+                   ``pxa_tready`` and the same five of ``pxb``
+north    M5        ``ring_in_valid``, ``ring_in_op``, ``ring_in_node``,               104
+                   ``ring_in_addr``, ``ring_in_data`` and the same five of
+                   ``ring_out``
+east     M4        ``mn_tdata``, ``mn_tvalid``, ``mn_tlast``, ``mn_tready``           35
+south    M5        ``core_clk``, ``ring_clk``, ``core_rst_n``, ``ring_rst_n``,        22
+                   ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+=======  ========  =================================================================  =====
+
+``core_clk`` enters at the middle of the free stretch of the south edge, where
+its tree starts. On ``build/uppingham_r2`` that is x = 108.5 um of a die
+163.2 um wide. The die of A's closing run is pending, and the LEF gives it.
+
+Power
+-----
+
+The block's supply pins are its VDD and VSS straps on M7, which run the full
+height of the die. The block uses no wire above M7, so M8 and M9 are free for
+the chip grid over the whole block.
+
+We assume that the chip's M8 VDD and VSS straps cross the block horizontally
+every 12 um, alternating, with the first VDD strap 6 um above the die's lower
+edge (VDD at 6 + 24k um, VSS at 18 + 24k um). Every such strap lands on the M7
+straps of its net, and the block's static IR drop is judged with supply
+sources only at those crossings (``signoff/uppingham.sources.toml``, written
+from A's final database by ``make power-sources``). Stepping B leaves the
+outline and every supply wire as in A, so it is judged at the same points. A
+chip grid with a coarser M8 pitch will change the block's drop, and the block
+must then be checked again.
+
+The static IR limit is 2% of the 0.7 V supply (14 mV) per rail, and all of it
+is spent inside the block, from the M7 pins down. The drop in the chip grid
+down to the M8 straps is the integrator's and comes on top.
+
+=======================  ========================================  ========================================
+figure                   stepping A                                stepping B
+=======================  ========================================  ========================================
+static IR, VDD           pending, from A's closing run             pending, from B's sign-off on A's
+                                                                   closing run
+static IR, VSS           pending, from A's closing run             as above
+workload power at TT     pending, from A's closing run             as above
+of which SRAMs           30.0 mW (estimate, 2.5 mW a macro)        30.0 mW (estimate, 2.5 mW a macro)
+=======================  ========================================  ========================================
+
+SRAM figures
+------------
+
+The kit's SRAM views are typical-only, and their power groups are
+placeholders. Every figure that rests on them is an estimate:
+
+- SRAM power is taken as 2.5 mW for each of the twelve macros. Sign-off reads
+  copies of the views with the power groups removed (``make macro-views``) and
+  adds exactly that.
+- SRAM timing uses the typical arcs at every corner, with a cell derate of 10%
+  in place of the 5% on standard cells. Slack on paths to and from the SRAMs,
+  and the arcs of the block's own Liberty views that pass through them, are
+  therefore estimates.
+- The SRAMs' 50 ps hold requirement is taken from the typical view at FF as
+  well.
 
 Scan and test
 -------------
@@ -112,30 +153,63 @@ chain    clock          ports
 
 Shift and capture run at 10 ns on both clocks. The chains are stitched by
 location after placement, so their lengths are known only from the final
-netlist.
+netlist. Stepping B uses a spare scan flop that is already on a chain, so the
+chains of both steppings have the same flops in the same order.
+
+Stepping B
+----------
+
+Stepping B has the same ports, pins, clocks, resets, scan chains and register
+map as A. It differs in two places.
+
+=================  ===================================================  ============================================
+item               stepping A                                           stepping B
+=================  ===================================================  ============================================
+``STATUS`` bit 8   reads 0                                              FIFO overflow: sticky, set when a minutiae
+                                                                        record is dropped on a full FIFO, cleared by
+                                                                        a core reset and by a ``STATUS`` read; a set
+                                                                        in the cycle of the read wins
+kernel choice      orientation bin ``theta >> 4``                       ``((theta + 8) >> 4) mod 16``, so the
+                                                                        minutiae of a frame can differ from A's
+``ID``             0x55474546                                           0x55474546
+=================  ===================================================  ============================================
+
+The reset value of ``STATUS`` is 0 in both. ``ID`` is the same, so software
+cannot tell the steppings apart by a register read. The overflow flag is a
+``core_clk`` register fed only from the core, so B adds no clock-domain
+crossing.
 
 Hand-off views
 --------------
 
-The views are produced by make from the routed database (``make handoff``),
-and none of them is kept in the repository.
+The views are produced by make from the routed database of each stepping,
+and none of them is kept in the repository. Stepping A's come from
+``make handoff`` in ``build/uppingham``, and stepping B's from
+``make handoff-b`` in ``build/uppingham_b``, after ``make eco-b`` on A's
+final database.
 
-=============  ====================================================  ===========================
-view           path                                                  notes
-=============  ====================================================  ===========================
-GDS            ``build/uppingham/handoff/uppingham.gds``
-LEF            ``build/uppingham/handoff/uppingham.lef``             pins, M7 supply pins and
-                                                                     obstructions up to M7
-Liberty        ``build/uppingham/handoff/uppingham_SS.lib``,         one per corner, ``func``
-               ``uppingham_TT.lib``, ``uppingham_FF.lib``            mode
-netlist        ``build/uppingham/handoff/uppingham.v``               with scan chains
-SPEF           ``build/uppingham/handoff/uppingham.spef``            ASAP7 has one set of
-                                                                     extraction rules
-SDC            ``build/uppingham/handoff/func.sdc``,                 one per mode
-               ``capture.sdc``, ``shift.sdc``
-=============  ====================================================  ===========================
+=============  =================================  ======================================================
+view           file in ``handoff/``               notes
+=============  =================================  ======================================================
+GDS            ``uppingham.gds``
+LEF            ``uppingham.lef``                  pins, M7 supply pins and obstructions up to M7
+Liberty        ``uppingham_SS.lib``,              one per corner, ``func`` mode, written without the
+               ``uppingham_TT.lib``,              SDC's driving cell
+               ``uppingham_FF.lib``
+netlist        ``uppingham.v``                    with scan chains
+SPEF           ``uppingham.spef``                 ASAP7 has one set of extraction rules
+SDC            ``func.sdc``, ``capture.sdc``,     one per mode
+               ``shift.sdc``
+spare map      ``spare_map.csv``,                 stepping B only: every spare group and cell, the
+               ``spare_map.png``                  cells that B uses and the change each serves
+base layers    ``base_layers.txt``                stepping B only: every layer below M1 flattened and
+                                                  compared with A's GDS, which must leave no shape
+=============  =================================  ======================================================
 
-Stepping B is handed off with the same views under
-``build/uppingham_b/handoff/``, together with the spare-cell map marked with
-B's use and the comparison of B's layers below M1 against A's. The two
-steppings have the same pins.
+==========  ==========================================  ====================================================
+stepping    run that made the views                     state
+==========  ==========================================  ====================================================
+A           A's closing run in ``build/uppingham``      pending
+B           ``make eco-b`` and ``make handoff-b`` on    pending; the trial on ``build/uppingham_r2`` in
+            A's closing run, in ``build/uppingham_b``   ``build/b_r2`` is not for hand-off
+==========  ==========================================  ====================================================

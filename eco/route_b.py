@@ -32,18 +32,18 @@ def shapes(wire):
     return sorted(found)
 
 
-# HELD NETS
-# On the routed database the detailed router visits every tile even when only the ECO's nets are
-# open, and its memory approached that of A's own route. Every other signal net is therefore made
-# special for the router, with its wires copied as special wires, so that the router meets them as
-# fixed metal and routes the ECO's nets alone.
-held = []
-for net in block.getNets():
-    if net.isSpecial() or net.getWire() is None or net.getName() in eco_nets:
-        continue
-    special = odb.dbSWire_create(net, "ROUTED")
+# OPEN NEIGHBOURS
+# The router does not check corner spacing between its own wires and special wires. The checker
+# that follows this stage names the nets beside each such marker, and they are left open in the
+# next round, so that the router sees them as they are. They keep their wires unless it moves them.
+open_path = f"{reports}/eco_open.txt"
+open_names = set(open(open_path).read().split()) if os.path.exists(open_path) else set()
+
+
+def wire_shapes(wire):
+    found = []
     paths = odb.dbWirePathItr()
-    paths.begin(net.getWire())
+    paths.begin(wire)
     path = odb.dbWirePath()
     shape = odb.dbWirePathShape()
     while paths.getNextPath(path):
@@ -51,14 +51,37 @@ for net in block.getNets():
             box = shape.shape
             if box.isVia():
                 x, y = box.getViaXY()
-                odb.dbSBox_create(special, box.getTechVia() or box.getVia(), x, y, "NONE")
+                found.append((box.getTechVia() or box.getVia(), (x, y), 0, 0, 0, 0))
             else:
-                odb.dbSBox_create(special, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+                found.append((None, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    return found
+
+
+# HELD NETS
+# On the routed database the detailed router visits every tile even when only the ECO's nets are
+# open, and its memory approached that of A's own route. Every other signal net is therefore made
+# special for the router, with its wires copied as special wires, so that the router meets them as
+# fixed metal.
+held = []
+neighbours = []
+for net in block.getNets():
+    if net.isSpecial() or net.getWire() is None or net.getName() in eco_nets:
+        continue
+    if net.getName() in open_names:
+        neighbours.append(net)
+        continue
+    boxes = wire_shapes(net.getWire())
+    special = odb.dbSWire_create(net, "ROUTED")
+    for via, place, left, bottom, right, top in boxes:
+        if via is not None:
+            odb.dbSBox_create(special, via, place[0], place[1], "NONE")
+        else:
+            odb.dbSBox_create(special, place, left, bottom, right, top, "NONE")
     odb.dbWire_destroy(net.getWire())
     net.clearGuides()
     net.setSpecial()
     held.append(net)
-print(f"eco: {len(held)} nets held, {len(eco_nets)} to route")
+print(f"eco: {len(held)} nets held, {len(neighbours)} open beside the ECO's, {len(eco_nets)} to route", flush=True)
 
 # DETAILED ROUTE
 # The router takes the access points that the ECO stage stored, because with its own pin access on
@@ -74,8 +97,9 @@ if not os.path.exists(f"{reports}/eco_drc.rpt"):
     sys.exit("eco: the detailed router wrote no marker report")
 with open(f"{reports}/eco_drc.rpt") as report:
     markers = re.findall(r"^\s*srcs:(.*)$", report.read(), re.M)
-own = [marker for marker in markers if eco_nets & set(re.findall(r"net:(\S+)", marker))]
-print(f"eco: {len(markers)} router markers, {len(own)} on nets of the ECO")
+open_nets = eco_nets | {net.getName() for net in neighbours}
+own = [marker for marker in markers if open_nets & set(re.findall(r"net:(\S+)", marker))]
+print(f"eco: {len(markers)} router markers, {len(own)} on open nets")
 
 # RESTORE
 # The held nets get back their own wires and guides from a second copy of the same database, so
@@ -97,10 +121,15 @@ for net in held:
         copy.setIsJumper(guide.isJumper())
     changed += shapes(net.getWire()) != shapes(original)
 print(f"eco: {len(held)} nets restored, {changed} differ from A's wires")
+moved = [net.getName() for net in neighbours
+         if net.getWire() is None or shapes(net.getWire()) != shapes(kept_block.findNet(net.getName()).getWire())]
+print(f"eco: {len(moved)} of {len(neighbours)} open neighbours were routed again")
+with open(f"{reports}/eco_moved.txt", "w") as file:
+    file.write("".join(f"{name}\n" for name in sorted(moved)))
 
 if own or changed:
     design.writeDb(f"{env['B_OUT']}/6_final_violations.odb")
-    sys.exit(f"eco: {len(own)} markers on nets of the ECO, {changed} held nets changed; see {reports}/eco_drc.rpt")
+    sys.exit(f"eco: {len(own)} markers on open nets, {changed} held nets changed; see {reports}/eco_drc.rpt")
 
 # FINAL VIEWS
 # The DEF is written from the routed database before any extraction, which would drop the router's patches

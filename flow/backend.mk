@@ -146,3 +146,12 @@ $(HANDOFF)/%.sdc: $(OUT)/6_final.spef $(SIG)/views
 $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).spef $(HANDOFF)/$(TOP).gds &: \
   $(OUT)/6_final.spef $(OUT)/6_final.gds $(SIG)/views
 	VIEW=physical $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG)/views_physical.log
+
+# LAYOUT PICTURE
+# Routing layers of the final GDS, for the README and the run records
+SIG_layout_picture := flow/draw_layout.py
+.PHONY: picture
+picture: $(OUT)/reports/layout.png
+$(OUT)/reports/layout.png: $(OUT)/6_final.gds $(SIG)/layout_picture
+	mkdir -p $(OUT)/reports
+	klayout -zz -r flow/draw_layout.py -rd gds=$< -rd image=$@ -rd size=640

@@ -4,11 +4,14 @@ Stepping B metal-only ECO
 Stepping B is made by ``make eco-b`` from A's routed database. The script
 ``eco/stepping_b.py`` finds the nets by the registers' names, rewires spare
 cells, and routes again only the nets whose pins changed. ``eco/route_b.py``
-then runs the detailed router and writes B's database, DEF and netlist, and the
-GDS is streamed by A's own script. The run recorded here was made on an earlier
-routed database of A (``build/tail_s3``, the same synthesis with two router
-markers left at the stacked macros), because A's final database was still
-being built.
+then runs the detailed router with every other net held as fixed metal, the
+router's checker looks again at the changed nets (``eco/check_route_b.py``),
+and the GDS is streamed by A's own script.
+
+A's closing run has not been made yet. The run recorded here is a dry run on
+``build/uppingham_r2`` in ``build/b_r2``. The ECO was first developed on an
+earlier database of A (``build/tail_s3``), and what that run taught is kept
+below where it still holds.
 
 Mapping
 -------
@@ -40,74 +43,141 @@ The nets that the script looks for are found without gate or net names:
 - the core reset as the buffered ``core_reset_n`` that feeds ``pxa_err``.
 
 Each new cell takes the free spare nearest to the mean of the pins it joins.
-On this database that put the adder on the spare groups over the Gabor array,
-between the ``theta_bin`` flops and the bank-index logic, and the flag beside
-``core_regs``. Fifteen spares and 36 nets changed.
+On r2 the adder went to array groups 0, 1, 10, 20, 21 and 30, between the
+``theta_bin`` flops and the bank-index logic, the flag to ``regs_15``,
+``regs_16`` and ``array_40`` (its AOI22 and inverter sit between
+``core_regs`` and ``minutiae``), and the STATUS term to ``regs_17``. Fifteen
+spares and 36 nets changed. ``make spares-b`` writes the map of all 178
+groups (``spare_map.csv`` and ``spare_map.png``), and it fails on A's own
+database, where no spare is in use.
 
 Routing the ECO's nets
 ----------------------
 
-The first route stage ran ``detailed_route`` on the whole database after the
-incremental global route. The router treats nets that keep their wires as
-routed and routes only the open ones, but its first pass still visits every
-tile. Pin access alone took 20 minutes at three threads, and a fifth of the way
-through the first pass the process held 17.6 GB and was growing by about
-0.8 GB a minute, beside another router of 20 GB::
+A detailed route of the whole database after the incremental global route
+visits every tile. On the earlier database it reached 17.6 GB a fifth of the
+way through its first pass and was stopped. ``eco/route_b.py`` therefore makes
+every other signal net special for the router, with its wires copied as
+special wires, and gives each its wires and guides back afterwards from a
+second copy of the database, compared shape by shape. The access points are
+found by ``pin_access`` in the ECO stage, after the rewiring, and the route
+reuses them (``-no_pin_access``), because the router crashed while writing its
+own access points for the held nets.
 
-    [INFO DRT-0195] Start 0th optimization iteration.
-        Completing 10% with 0 violations.
-        elapsed time = 00:03:16, memory = 6677.28 (MB).
+On r2 the router reported no marker, and every held net came back unchanged,
+but sign-off's routing check found ten corner-spacing markers on M2 and M3,
+each between a net of the ECO and a held neighbour, and the DRC deck found the
+same at (86.10, 63.78) um::
 
-We stopped it there. ``eco/route_b.py`` now makes every other signal net
-special for the router, with its wires copied as special wires and its guides
-removed, so that the router meets them as fixed metal. Afterwards each held net
-gets its wires and guides back from a second copy of the same database and is
-compared with it shape by shape. With 65,484 nets held, the 36 nets of the ECO
-routed clean in three passes, at 5.7 GB::
+    fail rules/Corner_Spacing/M2: 3 ... _01067_ and net4939 at 48.444 91.701 um
+    fail rules/Corner_Spacing/M3: 7 ... _15493_ and u_core_regs.record_dropped at 86.607 52.206 um
+    fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (86.10, 63.78)
 
-    [INFO DRT-0199]   Number of violations = 85.
-    [INFO DRT-0199]   Number of violations = 4.
-    [INFO DRT-0199]   Number of violations = 0.
+The router does not check corner spacing against special wires. The route
+stage now runs the router's checker in a fresh session on every 10 um tile
+that a changed net crosses, with all nets ordinary, and counts the markers
+that name a changed net. On the first route it found exactly the ten markers
+of sign-off, and failed. The nets beside them are then left open in the next
+round, so that the router sees them, and the route is run again, for at most
+three rounds. Leaving open every net with a wire on the ECO's guides (4,773
+nets) was tried first and stopped at 11 GB.
 
-That run then crashed while writing its access points back to the database
-(``odb::dbITerm::setAccessPoint`` under ``drt::io::Writer::updateDbAccessPoints``).
-Reusing A's access points (``-no_pin_access``) failed at once, because the
-spare cells had none (DRT-0218, guide not connected). A ``pin_access`` in the
-route stage's own session left the router working on the nets as they were
-before they were held, and it grew to 14 GB in its first pass, so we stopped it
-too. The ECO stage now runs ``pin_access`` on the whole design after the
-rewiring (17 minutes at three threads), stores the access points in
-``6_1_eco.odb``, and the route stage reuses them with ``-no_pin_access``.
+The checker also reports markers at the edges of its own tiles. In the first
+round of the new loop it named ``net4477``, the one open neighbour that the
+router had moved, in a Min Width and an end-of-line marker at
+(58.76, 99.76) um that were already there on A's wires and that sign-off did
+not report. Checked again in a 3 um box centred on it, such a marker is gone,
+while a real corner-spacing marker stays. A marker now counts only if it is
+found again that way.
 
-Results on the earlier database
--------------------------------
+Results
+-------
 
-=====================================  ==========================================
-check                                  result
-=====================================  ==========================================
-router markers after the ECO route     0 (85, 4, 0 over three passes)
-held nets restored                     65,484, none differs from A's wires
-layers below M1 against A (XOR)        12 layers, 0 differences
-``equiv`` against B's synthesis        pass, 10,172 registers proved
-``structure``, ``design``, ``bench``   pass (bench with ``STEPPING_B``)
-``frozen``                             pass, 0 cells added, removed, resized or
-                                       moved
-``gatesim``                            pass, 24 runs (on the rewired netlist
-                                       before routing, which the route keeps)
-``rtl``                                fails on 1,053 registers, the same set as
-                                       A's own run on this database; none is a
-                                       register of the ECO
-=====================================  ==========================================
+=====================  ==========================  ===========  ========  ==========================================
+step                   command                     time         memory    result
+=====================  ==========================  ===========  ========  ==========================================
+synthesis of B         ``make synth-b``            1 min 40 s   0.3 GB    pass
+ECO, first route       ``make eco-b``              29 min       5.2 GB    15 spares, 36 nets; 0 router markers
+                                                                          (54, 3, 1, 1, 0 over five passes)
+spare map, XOR         ``make eco-b`` (again)      5 min        1.6 GB    12 layers below M1, 0 differences
+sign-off, first route  ``signoff run ... -j 4``    57 min       10.7 GB   FAIL: routing, drc, slack, clocks,
+                                                                          goals, record
+route again, check      ``make eco-b``              42 min       5.3 GB    two rounds; see below
+hand-off views         ``make handoff-b``          13 min       2.1 GB    13 files in ``build/b_r2/handoff``
+=====================  ==========================  ===========  ========  ==========================================
 
-With parasitics estimated from placement, the new paths had at least 243 ps
-of setup slack at SS (``bank_index[3]``) and 52 ps of hold at FF
-(``resp_rdata[8]``). The run times at three threads were 20 minutes for the
-ECO stage (19 of them in ``pin_access``), 12 minutes for the route stage,
-one minute for the GDS and one and a half for the XOR.
+The new route stage ran twice on r2, from the ten markers' nets that the
+checker had found on the first route:
 
-The comparison was also run on a copy of B's GDS with one poly rectangle added,
-and reported the difference on layer 7/0 and failed (``make compare-b-bad``).
+=====  ===============  ===============  =============  ==============================================
+round  open neighbours  router markers   nets moved     checker
+=====  ===============  ===============  =============  ==============================================
+1      10               0 (five passes)  ``net4477``    2 corner-spacing markers between ``_10062_``
+                                                        and ``net4477``, and the 2 false ones
+2      12               0 (five passes)  ``net4477``    0 (the 2 false ones left out)
+=====  ===============  ===============  =============  ==============================================
 
-Not checked on this database: the sign-off routing, timing, antenna, DRC and
-LVS checks, and the spare-cell map against A's final database. The ECO must be
-run again on A's final database, and ``make signoff-b`` then judges it in full.
+In both rounds every one of the 66,224 held nets came back unchanged. The
+first round's check did not yet look at a marker twice.
+
+Sign-off of the first route judged B against A's limits, with ``frozen``
+started from r2. Every check not named here passed.
+
+=============  =============================================================  ===================
+check          result on the first route                                      cause
+=============  =============================================================  ===================
+frozen         pass: 0 cells added, removed, resized or moved; 37 nets        
+               routed again
+equiv, rtl     pass against B's synthesis and B's RTL                         
+bench,         pass with ``STEPPING_B``                                       
+gatesim
+ir             1.16% (8.1 mV), the same points as A's                         
+routing        10 corner-spacing markers beside nets of the ECO               B, fixed above
+drc            1 marker (M3.S.6), the same place                              B, fixed above
+slack          func passes (SS setup +17.8 ps, FF hold +1.7 ps); capture      A's own, as r2
+               and shift hold misses by up to 76.8 ps, removal by 88.8 ps
+clocks         ``u_ring_reset_sync.second_stage_n_reg/CLK`` 61.2 ps at TT     A's own, as r2
+goals          ``die_area_um2`` 26,657 against 26,500                         A's outline
+record         no row for ``uppingham_b`` in the sign-off record              not yet recorded
+=============  =============================================================  ===================
+
+On the second route, ``signoff run --only routing,drc,frozen,lvs`` (its own
+out folder) gave::
+
+    PASS  frozen       7 of 7 items passed, 331 s
+    PASS  lvs          7 of 7 items passed, 400 s
+    PASS  routing      6 of 6 items passed, 947 s
+    PASS  drc          3 of 3 items passed, 1917 s
+
+The deck ran on 58 of the die's 289 windows, as in the first run, which
+had found the M3.S.6 marker in one of them. That run took 32 minutes at
+8.7 GB.
+
+The project's own checks on B (``make checks-b``):
+
+=====================  ============================================  ============================
+check                  result                                        fails on
+=====================  ============================================  ============================
+scan shift             pass, 8 chains (seven of 1,468 or 1,469       not run for B
+                       flops, one of 103), on the database of the
+                       first round, whose cells and connections
+                       the second keeps
+reset, B's RTL         pass
+reset, B's netlist     pass (cell models from the kit's Liberty)     the netlist with the core
+                                                                     reset synchronizer's second
+                                                                     stage cut (``make reset-x-b-bad``)
+cells                  fails on spare area, 1.75% against 1.9%,      not run for B
+                       as on r2 (A's own); every other item passes
+power sources          B's M7 straps give A's 210 points exactly     a copy without one M7 VDD
+                                                                     strap (``make sources-b-bad``)
+base layers            12 layers, 0 differences                      a copy with one poly box
+                                                                     (``make compare-b-bad``)
+=====================  ============================================  ============================
+
+Not run on r2: sign-off of the second route in full. Only the checks that
+its wires can change were run again, and slack, parasitics, IR and the
+electrical checks stand on the first route. The summary that ``make handoff-b``
+writes with extracted parasitics gives the second route the same func slack
+as sign-off found on the first (SS setup +17.9 ps, FF hold +1.7 ps). ``make handoff-b`` wrote B's
+views into ``build/b_r2/handoff`` for this dry run only. The ECO's own new
+paths were not timed apart from the whole.

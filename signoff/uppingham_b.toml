@@ -1,4 +1,4 @@
-include = "signoff/uppingham.limits.toml"
+include = ["signoff/uppingham.limits.toml", "signoff/uppingham.sources.toml"]
 design = "designs/uppingham_b.json"
 patience = 4
 
@@ -48,26 +48,33 @@ name = "shift"
 sdc = ["constraints/shift.sdc", "constraints/scan_ports.sdc"]
 
 # MACROS
-# The kit's models are stubs or have wrong ports, so every macro is simulated by its own model
+# The kit's models are stubs or have wrong ports, so every macro is simulated by its own model.
+# Its Liberty is the power-free copy that make macro-views-b writes under B's out, because static
+# IR takes the specification's 2.5 mW for each macro.
 [[macro]]
 name = "fakeram7_256x32"
 model = ["sim/macros/fakeram7_256x32.sv"]
+lib = "$out/macros/fakeram7_256x32.lib"
 
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["sim/macros/fakeregfile_32x46.sv"]
+lib = "$out/macros/fakeregfile_32x46.lib"
 
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/macros/fakeram_256x128.sv"]
+lib = "$out/macros/fakeram_256x128.lib"
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/macros/fakeram_256x64.sv"]
+lib = "$out/macros/fakeram_256x64.lib"
 
 [[macro]]
 name = "fakeram7_64x256"
 model = ["sim/macros/fakeram7_64x256.sv"]
+lib = "$out/macros/fakeram7_64x256.lib"
 
 # SCAN
 [[inserted]]
@@ -77,8 +84,43 @@ stage = "layout"
 reason = "scan chains are stitched by location after placement; the RTL ties scan_out low"
 
 # CROSSINGS
+# The overflow flag is a core_clk register fed from the core side alone, so the ECO adds no crossing
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each released through the reset synchronizer of its own domain"
+reason = "asynchronous reset pins, each clearing only the first stage of the reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["capture", "shift"]
+reason = "test_mode hands each reset pin straight to its domain's logic, where the test SDC times it as a synchronous input"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.second_stage_n_reg", "u_ring_cdc.request_reg", "u_ring_cdc.core_active_reg", "u_ring_cdc.core_ack_reg"]
+reason = "level handshake of the ring bridge, and the core reset state seen from the ring, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_cdc.hold_write_reg", "u_ring_cdc.hold_wdata[*]_reg", "u_ring_cdc.answer_addr[*]_reg"]
+to = ["u_ring_cdc.req_write_reg", "u_ring_cdc.req_wdata[*]_reg", "u_ring_cdc.req_addr[*]_reg"]
+reason = "request fields are held from before the request level changes until the acknowledge returns, and the core side loads them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_cdc.core_rdata[*]_reg"]
+to = ["u_ring_node.ring_out_data[*]_reg"]
+reason = "read data is held from before the acknowledge level changes until the next request, and the ring side loads it on the synchronized acknowledge"
+
+# POWER
+# The sources are A's. The ECO leaves the outline and every supply wire as they were, so the
+# chip's M8 straps cross B's M7 straps at A's points (make sources-b compares them).
+[power]
+workload = "test=workload"
+macro_mw.fakeram7_256x32 = 2.5
+macro_mw.fakeregfile_32x46 = 2.5
+macro_mw.fakeram_256x128 = 2.5
+macro_mw.fakeram_256x64 = 2.5
+macro_mw.fakeram7_64x256 = 2.5

@@ -85,20 +85,24 @@ are estimates.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: model tests, unit benches, reset check, and `signoff run --only lock,design,bench,mutants` |
+| `make test` | the test command: model tests, unit benches, reset check, and `signoff run --only lock,design,bench,mutants,coverage` |
 | `make place` | synthesis through detailed placement into `build/uppingham/` |
-| `make route` | clock tree, global and detailed routing |
-| `make signoff` | every stage to GDS, the timing ECO, fill, the project's own checks, and `signoff run signoff/uppingham.toml` |
-| `make handoff` | GDS, LEF, Liberty for SS, TT and FF (one corner a session), netlist, SPEF and the SDC of each mode |
+| `make route` | clock tree, test-mode hold repair, global and detailed routing |
+| `make signoff` | both steppings from an empty build folder: A to GDS through its timing ECO, B from A's routed database, the project's own checks on both, and `signoff run --record` for each |
+| `make handoff`, `make handoff-b` | GDS, LEF, Liberty for SS, TT and FF (one corner a session), netlist, SPEF and the SDC of each mode, for A and for B |
 | `make report-clock CLOCK_STAGE=6_final` | skew and insertion delay at SS, TT and FF against the aims |
-| `make check-cells` | SLVT share, spare area and spare placement on the final database |
-| `make rtl-b` | stepping B's RTL, patched from `eco/stepping_b.patch` |
+| `make report-hold-cells` | hold cells by the class of the endpoint they pad |
+| `make check-floorplan`, `make check-cells` | utilization and floorplan rules; SLVT share, spare area and spare placement |
+| `make eco-b` | stepping B's metal-only ECO on A's routed database |
 
-`OUT=build/NAME` moves a run to another folder, and `THREADS` sets the thread
-count (4 by default; runs repeat exactly only at a fixed count). Make rebuilds
-by file date, so `-o FILE` holds an earlier stage. CI runs `.ci/run` on a clean
-clone: `make test`, the flow through scan stitching with its constraint checks,
-`signoff run --early` on that database and the floorplan check.
+`OUT=build/NAME` moves a run to another folder. `THREADS` is pinned at 8,
+because runs repeat exactly only at a fixed thread count. A stage is rerun when
+the content of its scripts and inputs, or a setting that its scripts read, has
+changed, never for a file's date. The signatures are kept in
+`build/NAME/.signatures`, so a fresh checkout with its build folder restored
+reruns nothing. CI runs `.ci/run` on a clean clone: `make test`, the flow
+through scan stitching with its constraint checks, `signoff run --early` on
+that database and the floorplan check.
 
 ## Tools
 
