@@ -147,6 +147,24 @@ Reset values are in hexadecimal. Unused bits read 0.
 ``FRAME``. A write with WIDTH outside 2 to 32 or HEIGHT outside 1 to 32 is
 dropped and sets CONFIG_ERR. The value takes effect at the next start.
 
+``STATUS``. BUSY falls one ``core_clk`` cycle after the later of two events.
+The first is the transfer of the last trailer on ``mn``. The second is the end
+of the blank steps of the filter pass, which stop at the first row start that
+comes at least 10 W + 38 cycles after the last ``pxb`` pixel of the last frame,
+W being the frame width in pixels. That row start is j W cycles after the
+pixel, with j = 11 for frames 48 pixels wide or more and j = 12 for frames 32
+pixels wide. If the last pixel is taken at rising edge p of ``core_clk`` and
+the last trailer at edge n, BUSY is 0 from edge max(p + j W, n) + 1.
+
+With ``mn_tready`` held high and no record waiting in the FIFO, the trailer
+leaves at edge p + 10 W + 40, so BUSY falls (j - 10) W - 39 cycles after it.
+That is W - 39 cycles for frames 48 pixels wide or more, and 25 cycles for
+W = 32. When ``mn_tready`` holds the trailer back past the end of the blank
+steps, BUSY falls one cycle after the trailer leaves. A start pending in
+``CTRL`` takes place at the edge after BUSY falls, and ``pxa_tready`` rises at
+the edge after that. If ENABLE is cleared after the block has gone idle, BUSY
+falls one cycle after the write is executed.
+
 ``KERNEL``. Words 0 to 7 of kernel k are bits 32w+31:32w of its bank 0 line,
 words 8 to 15 those of its bank 1 line. A write is a read-modify-write of the
 256-bit line. A write while BUSY is 1 is dropped and sets KERNEL_ERR; a read
