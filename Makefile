@@ -172,12 +172,23 @@ $(OUT)/macros/%.lib: $(LIB_DIR)/%.lib $(SIG)/macro_views
 # Both steppings from an empty build folder: A to GDS through its timing ECO, then B from A's
 # routed database. Each is judged by the sign-off command and by the project's own checks, and
 # both are run before the verdict is returned.
-.PHONY: signoff checks-a test-scan report-hold-cells
-signoff: checks-a synth-b eco-b macro-views-b checks-b
-	status=0; \
-	signoff run signoff/uppingham.toml -D out=$(OUT) -j $(THREADS) --record || status=1; \
-	signoff run signoff/uppingham_b.toml -D out=$(B_OUT) -D a_final=$(A_FINAL) -j $(THREADS) --record || status=1; \
-	exit $$status
+.PHONY: signoff signoff-a signoff-b-after-a checks-a test-scan report-hold-cells
+SIGNOFF_STATUS := $(OUT)/reports/signoff_status
+
+# B's stages run beside A's checks under make -j2. The two sign-off runs take turns, since both
+# record into runs/signoff.csv, and each verdict is kept until both have run.
+signoff: signoff-b-after-a
+	test "$$(cat $(SIGNOFF_STATUS)/uppingham)" = 0
+	test "$$(cat $(SIGNOFF_STATUS)/uppingham_b)" = 0
+
+signoff-a: checks-a
+	mkdir -p $(SIGNOFF_STATUS)
+	signoff run signoff/uppingham.toml -D out=$(OUT) -j $(THREADS) --record; echo $$? > $(SIGNOFF_STATUS)/uppingham
+
+signoff-b-after-a: signoff-a synth-b eco-b macro-views-b checks-b
+	mkdir -p $(SIGNOFF_STATUS)
+	signoff run signoff/uppingham_b.toml -D out=$(B_OUT) -D a_final=$(A_FINAL) -j $(THREADS) --record; \
+	  echo $$? > $(SIGNOFF_STATUS)/uppingham_b
 
 checks-a: final report-final macro-views power-sources test-units check-floorplan check-cells test-scan report-hold-cells picture
 	CLOCK_STAGE=6_final $(MAKE) report-clock
