@@ -185,7 +185,12 @@ signoff-a: checks-a
 	mkdir -p $(SIGNOFF_STATUS)
 	signoff run signoff/uppingham.toml -D out=$(OUT) -j $(THREADS) --record; echo $$? > $(SIGNOFF_STATUS)/uppingham
 
-signoff-b-after-a: signoff-a synth-b eco-b macro-views-b checks-b
+# B reads A's final database and GDS, which its own targets never build
+.PHONY: b-stages
+b-stages: final
+	$(MAKE) synth-b eco-b macro-views-b checks-b
+
+signoff-b-after-a: signoff-a b-stages
 	mkdir -p $(SIGNOFF_STATUS)
 	signoff run signoff/uppingham_b.toml -D out=$(B_OUT) -D a_final=$(A_FINAL) -j $(THREADS) --record; \
 	  echo $$? > $(SIGNOFF_STATUS)/uppingham_b
