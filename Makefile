@@ -50,7 +50,7 @@ LOG = $(OUT)/logs
 
 # TESTS
 # The project's test command: model, unit benches, reset check and the bench sign-off
-test: test-model test-units signoff-bench
+test: test-model test-units test-probes signoff-bench
 
 test-model:
 	python3 model/test_gef.py
@@ -59,6 +59,15 @@ test-units:
 	tests/unit/orient_smooth/run.sh
 	tests/unit/control/run.sh
 	tests/reset_x/run.sh
+
+# Monitors bound into the map readers and kernel banks, on both steppings
+.PHONY: test-probes test-probes-bad
+test-probes:
+	tests/probes/run.sh
+
+# Each bad copy must make its monitor fire (status 1), not just fail to build or run
+test-probes-bad:
+	tests/probes/run.sh bad; test $$? -eq 1
 
 # The remaining unit benches take a few minutes and run outside CI
 unit-all: test-units
