@@ -115,8 +115,10 @@ Findings
        STATUS read (about 11 spare gates).
      - ``+test=overflow`` and ``+test=core_reset`` built with ``STEPPING_B``
        (``signoff/uppingham_b.toml``): bit 8 after reset, after an overflow
-       and after a read. A set and a read in one cycle cannot be timed from
-       the ports and is not tested at the top level.
+       and after a read, held through other accesses, read first after each
+       reset, and a drop in the cycle of a STATUS read, found by moving the
+       drop against the read until they meet, which must show in exactly one
+       of two reads.
      - passes on stepping B's patched RTL
    * - S1
      - Two requests to this node in consecutive ring slots. The node holds one
