@@ -86,8 +86,8 @@ south    M5        ``core_clk``, ``ring_clk``, ``core_rst_n``, ``ring_rst_n``,  
 =======  ========  =================================================================  =====
 
 ``core_clk`` enters at the middle of the free stretch of the south edge, where
-its tree starts. On ``build/uppingham_r2`` that is x = 108.5 um of a die
-163.2 um wide. The die of A's closing run is pending, and the LEF gives it.
+its tree starts, at x = 108.2 um on the die of A's closing run (r3), which is
+162.432 x 162.540 um. The LEF gives every pin's place.
 
 Power
 -----
@@ -113,10 +113,9 @@ down to the M8 straps is the integrator's and comes on top.
 =======================  ========================================  ========================================
 figure                   stepping A                                stepping B
 =======================  ========================================  ========================================
-static IR, VDD           pending, from A's closing run             pending, from B's sign-off on A's
-                                                                   closing run
-static IR, VSS           pending, from A's closing run             as above
-workload power at TT     pending, from A's closing run             as above
+static IR, VDD           1.12% (7.8 mV), run r3                    1.12% (7.8 mV), B on r3
+static IR, VSS           1.17% (8.2 mV), run r3                    1.17% (8.2 mV), B on r3
+workload power at TT     57.3 mW (estimate), run r3                57.3 mW (estimate), B on r3
 of which SRAMs           30.0 mW (estimate, 2.5 mW a macro)        30.0 mW (estimate, 2.5 mW a macro)
 =======================  ========================================  ========================================
 
@@ -209,7 +208,8 @@ base layers    ``base_layers.txt``                stepping B only: every layer b
 ==========  ==========================================  ====================================================
 stepping    run that made the views                     state
 ==========  ==========================================  ====================================================
-A           A's closing run in ``build/uppingham``      pending
-B           ``make eco-b`` and ``make handoff-b`` on    pending; the trial on ``build/uppingham_r2`` in
-            A's closing run, in ``build/uppingham_b``   ``build/b_r2`` is not for hand-off
+A           ``make handoff`` on run r3 in                signed off (SIGNOFF PASS), release 1.0
+            ``build/uppingham``
+B           ``make handoff-b`` on B made from r3, in     signed off (SIGNOFF PASS), release 1.0
+            ``build/uppingham_b``
 ==========  ==========================================  ====================================================

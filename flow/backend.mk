@@ -137,7 +137,7 @@ $(POWER_SOURCES): $(OUT)/6_final.odb $(SIG)/power_sources
 # HAND-OFF VIEWS
 views: $(HANDOFF)/$(TOP)_SS.lib $(HANDOFF)/$(TOP)_TT.lib $(HANDOFF)/$(TOP)_FF.lib \
   $(HANDOFF)/func.sdc $(HANDOFF)/capture.sdc $(HANDOFF)/shift.sdc $(HANDOFF)/$(TOP).lef
-handoff: views
+handoff: views handoff-b
 
 $(HANDOFF)/$(TOP)_%.lib: $(OUT)/6_final.spef $(SIG)/views
 	VIEW=liberty VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG)/views_$*.log

@@ -151,3 +151,107 @@ nets::
 The whole stage took 26 minutes at four threads on a loaded machine, 15 of
 them in ``pin_access`` and 2.4 in the router, at 3.1 GB. The ECO's earlier form
 ran the full detailed router at about 18 minutes a pass and 20 GB.
+
+In r3 the capture and shift lists held seven endpoints: the core reset
+synchronizer's first stage (removal, -37.9 ps in capture and -60.2 ps in shift
+at SS on the flow's extraction), four ``sample_pixel`` inputs in shift (-0.3 to
++4.1 ps) and one scan input (+4.8 ps). Nine HB4 cells went in, and 15 nets were
+routed again::
+
+    route_held: 66266 nets held, 15 to route
+    route_held: 0 router markers, 0 on the routed nets
+    route_held: 66266 nets restored, 0 differ from their wires before
+
+Func slack did not move (+7.5 ps setup at SS, +8.3 ps hold at FF before and
+after). The stage took 11 minutes at eight threads, six of them in
+``pin_access``.
+
+Stages by content
+-----------------
+
+Each stage's prerequisites are now a signature of its scripts, its inputs and
+the settings that its scripts read (``flow/signature.py``). After every script,
+constraint and RTL file had been touched, ``make place`` on r3's folder ran
+nothing. Each change to ``flow/cts.tcl`` during r3 printed::
+
+    signature of 4_1_cts changed
+
+and the run started again from the tree, with synthesis to detailed placement
+taken as they were.
+
+Result
+------
+
+``make -j2 signoff THREADS=8`` at commit 90f451d built A from the routed
+database on through the ECO, the GDS, the own checks and the sign-off command,
+and B's stages beside them. Its run of the sign-off command on A ended::
+
+    SIGNOFF FAIL uppingham (not signed off): 26 passed; failed: slack, clocks
+
+Every timing and clock item passed. The five failing items were the pending
+rows left from r2, which no longer matched a miss::
+
+    slack pending/hold/capture/* nothing fails under the pending row uppingham:slack:hold/capture/*: remove the row
+
+The rows were removed and the command was run again on the same database,
+in 44 minutes at eight jobs beside B's own sign-off::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 104 s
+    PASS  size         2 of 2 items passed, 108 s
+    PASS  design       14 of 14 items passed, 112 s
+    PASS  structure    6 of 6 items passed, 128 s
+    PASS  equiv        6 of 6 items passed, 408 s
+    PASS  grid         7 of 7 items passed, 531 s
+    PASS  crossings    9 of 9 items passed, 667 s
+    PASS  lvs          7 of 7 items passed, 768 s
+    PASS  electrical   19 of 19 items passed, 958 s
+    PASS  parasitics   3 of 3 items passed, 972 s
+    PASS  corners      14 of 14 items passed, 980 s
+    PASS  slack        69 of 69 items passed, 981 s
+    PASS  bench        16 of 16 items passed, 1063 s
+    PASS  coverage     3 of 3 items passed, 1359 s
+    PASS  exceptions   3 of 3 items passed, 1558 s
+    PASS  constrained  26 of 26 items passed, 1560 s
+    PASS  clocks       24 of 24 items passed, 1560 s
+    PASS  sdc          30 of 30 items passed, 1560 s
+    PASS  routing      6 of 6 items passed, 1863 s
+    PASS  power        4 of 4 items passed, 2038 s
+    PASS  macros       23 of 23 items passed, 2228 s
+    PASS  rtl          7 of 7 items passed, 2266 s
+    PASS  ir           2 of 2 items passed, 2435 s
+    PASS  gatesim      24 of 24 items passed, 2439 s
+    PASS  drc          3 of 3 items passed, 2475 s
+    PASS  mutants      2 of 2 items passed, 2567 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS uppingham: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=============  ===============  ===============  ========================
+mode, corner   setup slack ps   hold slack ps    note
+=============  ===============  ===============  ========================
+func SS        +7.5             +33.8
+func TT        +145.4           +20.1
+func FF        +207.4           +8.3
+capture SS     +5,560           +29.3            shift gives the same
+capture TT     +5,653           +16.1
+capture FF     +5,708           +8.3
+=============  ===============  ===============  ========================
+
+Clock slew at TT is 28.8 ps at most, and the port registers lie within 9.4 ps
+of the mean arrival (window 45.5 ps). Static IR is 1.12% on VDD and 1.17% on
+VSS, and the workload draws 57.3 mW at TT. The die is 26,402 um². The
+project's own checks passed in the same ``make signoff`` run: scan shift
+through all eight chains, the four-state reset simulation, utilization
+(56.46%), SLVT (0.52%) and spares (2.09% of the final cell area).
+
+The clock report at SS puts ``core_clk`` skew at 57.6 ps and insertion at
+307.8 ps with the SRAM clock pins included, against aims of 40 and 300 ps.
+The kernel banks' SRAM pins arrive 37 ps after the registers' mean: each SRAM
+has a leaf buffer of its own, which drives the 25 fF pin in 51 ps at SS. The
+sign-off command's own skew figure for the run is 39.6 ps.

@@ -21,6 +21,9 @@ same, detailed route                       detailed route  not run   not run    
 names kept, reset gating, new grid (d)     clock tree      -0.47     not read   +11.1 (b)   not run    no     9,721
 same, global route                         global route    -8.4      -43.2      +10.9 (b)   0          no     9,730
 same, detailed route and fill (e)          final           +17.9     0          +1.7 (f)    0          0      9,618
+r3: 56% outline, test-mode hold (g)        clock tree      -11.6     not read   +14.2 (b)   not run    no     not read
+same, global route                         global route    -5.6      -37.0      +8.8 (b)    0          no     not read
+same, detailed route, ECO and fill (h)     final           +7.5      0          +8.3 (f)    0          0      9,648
 =========================================  ==============  ========  =========  ==========  =========  =====  ==========
 
 (a) Signal nets only, before the clock tree.
@@ -32,8 +35,17 @@ same, detailed route and fill (e)          final           +17.9     0          
 
 (e) Fill taken straight from the detailed route (``ROUTED_STAGE=5_2_route``),
     without the timing ECO. Detailed routing took 86 minutes at eight threads.
-(f) Sign-off, func mode at FF. Capture and shift miss hold by up to 88 ps at
-    SS, see ``signoff.rst``.
+(f) Sign-off, func mode at FF. In r2, capture and shift miss hold by up to
+    88 ps at SS, see ``signoff.rst``. In r3 they pass (+8.3 ps at FF).
+(g) Run r3 in ``build/uppingham``: the outline from the 56% limit, the ring
+    reset synchronizer by ``ring_node``, test-mode hold repair after the tree,
+    spares at 2.4%. The tree figure is func read in a fresh session
+    (``closure.rst``).
+(h) The detailed router took 85 minutes at eight threads on a shared machine
+    (peak 21.7 GB). The timing ECO padded seven test-mode endpoints with nine
+    cells and routed 15 nets with every other net held, in 11 minutes for the
+    whole stage. Area is the final standard-cell
+    area that sign-off reports.
 
 The run with the gap between stacked macros routed clean in 93 minutes at eight
 threads. It was not taken further, because the first sign-off on the earlier

@@ -1,17 +1,33 @@
 name,figure,value
 uppingham,bench_frame_cycles,9216
 uppingham,bench_frame_pixels,9216
-uppingham,cell_area_um2,9617.86
-uppingham,core_area_um2,25956.1
-uppingham,die_area_um2,26656.8
+uppingham,cell_area_um2,9648.34
+uppingham,core_area_um2,25704.4
+uppingham,die_area_um2,26401.7
 uppingham,excepted_endpoints,526
 uppingham,exceptions,26
 uppingham,frame_cycles_per_pixel,1
-uppingham,hold_slack_ns,-0.088489
+uppingham,hold_slack_ns,0.008259
 uppingham,max_delays_ns,10.909
 uppingham,period_ns,0.909
-uppingham,power_mw,57.3084
-uppingham,setup_slack_ns,0.017858
+uppingham,power_mw,57.3418
+uppingham,setup_slack_ns,0.007507
 uppingham,synth_cells,57525
-uppingham,timed_endpoints,65729
-uppingham,wire_length_um,317070
+uppingham,timed_endpoints,65834
+uppingham,wire_length_um,315794
+uppingham_b,bench_frame_cycles,9216
+uppingham_b,bench_frame_pixels,9216
+uppingham_b,cell_area_um2,9648.34
+uppingham_b,core_area_um2,25704.4
+uppingham_b,die_area_um2,26401.7
+uppingham_b,excepted_endpoints,526
+uppingham_b,exceptions,26
+uppingham_b,frame_cycles_per_pixel,1
+uppingham_b,hold_slack_ns,0.008251
+uppingham_b,max_delays_ns,10.909
+uppingham_b,period_ns,0.909
+uppingham_b,power_mw,57.344
+uppingham_b,setup_slack_ns,0.007442
+uppingham_b,synth_cells,57505
+uppingham_b,timed_endpoints,65837
+uppingham_b,wire_length_um,316379

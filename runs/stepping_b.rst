@@ -8,10 +8,65 @@ then runs the detailed router with every other net held as fixed metal, the
 router's checker looks again at the changed nets (``eco/check_route_b.py``),
 and the GDS is streamed by A's own script.
 
-A's closing run has not been made yet. The run recorded here is a dry run on
-``build/uppingham_r2`` in ``build/b_r2``. The ECO was first developed on an
-earlier database of A (``build/tail_s3``), and what that run taught is kept
-below where it still holds.
+The run recorded first is B on A's closing run r3, made by ``make -j2 signoff
+THREADS=8`` from ``build/uppingham/6_final.odb`` into ``build/uppingham_b``.
+The sections after it describe the dry run on ``build/uppingham_r2`` in
+``build/b_r2`` and the first development on an earlier database of A
+(``build/tail_s3``), where what they taught still holds.
+
+On A's closing run
+------------------
+
+The ECO took 15 spares and changed 35 nets, with every other net held:
+
+=============  ======================================================  ================
+change         spare groups and cells                                  cells
+=============  ======================================================  ================
+rounding       ``array_0`` (NOR2, INV), ``array_11`` (NOR2, INV, XOR2),  9
+               ``array_22`` (NOR2, XOR2), ``array_33`` (XOR2),
+               ``array_44`` (XOR2)
+overflow flag  ``array_55`` (INV, AOI22), ``regs_17`` (NOR2),            4
+               ``regs_18`` (flop)
+STATUS bit 8   ``regs_20`` (INV, AOI22)                                  2
+=============  ======================================================  ================
+
+The first route left no router marker, and the checker then found the corner
+spacing that the held nets hide from the router::
+
+    eco: 66261 nets held, 0 open beside the ECO's, 35 to route
+    [INFO DRT-0199]   Number of violations = 64.
+    [INFO DRT-0199]   Number of violations = 0.
+    check: 40 tiles around 35 nets, 152 markers, 11 name a changed net, 11 found again
+
+The second round opened the eleven neighbours that those markers named and was
+clean::
+
+    eco: 66250 nets held, 11 open beside the ECO's, 35 to route
+    eco: 0 router markers, 0 on open nets
+    eco: 66250 nets restored, 0 differ from A's wires
+    check: 40 tiles around 35 nets, 135 markers, 0 name a changed net, 0 found again
+
+From B's synthesis to its GDS the stage took 41 minutes at eight threads, of
+which ``pin_access`` took 10 and each route 6, with a peak of 6.0 GB. The
+comparison of every layer below M1 with A's GDS, flattened, found no
+difference on any of the 12 layers (``base_layers.txt``). The spare map of all
+213 groups is ``uppingham_b_spares.png`` here and ``spare_map.csv`` in B's
+hand-off. Scan shift through all eight chains, the four-state reset
+simulation on B's RTL and on its routed netlist, ``check_cells`` and the
+supply points all pass on B's database. ``make compare-b-bad`` added one poly
+rectangle to a copy of B's GDS, and the comparison failed as it must::
+
+    12 layers below M1, 1 with a difference
+
+B's sign-off ran in the same ``make signoff`` run, with its ``[frozen]`` start
+on A's final database, and passed in every mode at every corner::
+
+    SIGNOFF PASS uppingham_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Nothing was added, removed, resized or moved (``frozen`` 7 of 7, goals 6 of
+6). Func setup at SS is +7.4 ps against A's +7.5, and hold at FF +8.3 ps in
+every mode, as in A. The bench's stepping-B mode passed all twelve runs on B's
+RTL and on both of B's netlists.
 
 Mapping
 -------
