@@ -204,7 +204,8 @@ signoff-b-after-a: signoff-a b-stages
 	signoff run signoff/uppingham_b.toml -D out=$(B_OUT) -D a_final=$(A_FINAL) -j $(THREADS) --record; \
 	  echo $$? > $(SIGNOFF_STATUS)/uppingham_b
 
-checks-a: final report-final macro-views power-sources test-units check-floorplan check-cells test-scan report-hold-cells picture
+checks-a: final report-final macro-views power-sources test-units check-floorplan check-cells test-scan report-hold-cells picture \
+  check-view-tree check-view-final check-view-bad check-restitch-bad scan-chains-bad
 	CLOCK_STAGE=6_final $(MAKE) report-clock
 
 test-scan: $(OUT)/6_final.odb

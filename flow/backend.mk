@@ -7,6 +7,13 @@ SETUP_MARGIN         := 0
 CTS_HOLD_MARGIN      := 15
 CTS_OPTIONS          ?=
 
+# The SRAM clock pins aim at the registers' mean arrival, from a buffer on one of the three nets
+# above the nearest leaf. The chains are restitched by leaf in the order named here.
+SRAM_CLOCK_LEVELS    := 3
+SRAM_CLOCK_OFFSET    ?= 0
+SCAN_CHAINS          := 8
+RESTITCH_ORDER       ?= distance
+
 # TEST-MODE HOLD
 # Capture and shift share func's flop-to-flop paths, which func has repaired to 15 ps. Their own
 # margin stays below that, or every such path is padded again (4,895 endpoints at 20 ps on run r2).
@@ -39,7 +46,8 @@ CELL_GDS   := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/g
 # REPORTS
 CLOCK_STAGE ?= 4_1_cts
 
-export CTS_ROOT_BUFFER CTS_BUFFERS HOLD_CELLS SETUP_MARGIN CTS_HOLD_MARGIN CTS_OPTIONS TEST_HOLD_MARGIN TEST_HOLD_TOLERANCE CLOCK_SLEW_TARGET
+export CTS_ROOT_BUFFER CTS_BUFFERS HOLD_CELLS SETUP_MARGIN CTS_HOLD_MARGIN CTS_OPTIONS SRAM_CLOCK_LEVELS SRAM_CLOCK_OFFSET
+export SCAN_CHAINS RESTITCH_ORDER TEST_HOLD_MARGIN TEST_HOLD_TOLERANCE CLOCK_SLEW_TARGET
 export TYPICAL_LIBS ROUTING_ADJUSTMENT ROUTE_HOLD_MARGIN ROUTE_SLACK_LIMIT ROUTE_ITERATIONS ECO_HOLD_MARGIN TEST_DELAY_CELL ECO_DELAY_PER_CELL ROUTED_STAGE FILL_CELLS CELL_GDS CLOCK_STAGE
 
 HANDOFF := $(OUT)/handoff
@@ -47,7 +55,7 @@ KLAYOUT = klayout -b -r
 
 .PHONY: cts grt route eco final report-final report-clock power-sources views handoff
 
-SIG_4_1_cts        := flow/cts.tcl $(SDC)
+SIG_4_1_cts        := flow/cts.tcl flow/restitch.py flow/check_restitch.py $(SDC)
 SIG_4_2_test_hold  := flow/test_hold.tcl $(SDC) $(TEST_SDC)
 SIG_clock_report   := flow/clock_report.tcl $(SDC)
 SIG_5_1_grt        := flow/route.tcl $(SDC)
@@ -62,9 +70,47 @@ SIG_power_sources  := scripts/power_sources.py
 SIG_views          := flow/views.tcl $(SDC) $(TEST_SDC)
 
 # CLOCK TREE
+# The tree and the restitched chains come from one session, checked by a trace of every chain
+# against the order table. Timing repair runs in a session of its own, which reads the
+# parasitics before the constraints.
 cts: $(OUT)/4_1_cts.odb
 $(OUT)/4_1_cts.odb: $(OUT)/3_6_detail.odb $(SIG)/4_1_cts
-	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG)/4_1_cts.log
+	rm -f $(OUT)/4_1_tree.odb
+	CTS_STEP=tree $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG)/4_1_cts.log
+	$(PYTHON_DB) flow/check_restitch.py $(OUT)/4_1_tree.odb $(OUT)/reports/restitch_order.txt 2>&1 | tee -a $(LOG)/4_1_cts.log
+	CTS_STEP=repair $(OPENROAD) flow/cts.tcl 2>&1 | tee -a $(LOG)/4_1_cts.log
+	test -f $@
+
+# A chain order with two flops swapped must fail the trace
+.PHONY: check-restitch-bad
+check-restitch-bad: $(OUT)/4_1_cts.odb
+	awk 'NR == 11 { held = $$0; next } { print } NR == 12 { print held }' $(OUT)/reports/restitch_order.txt \
+	  > $(OUT)/reports/restitch_order_bad.txt
+	! $(PYTHON_DB) flow/check_restitch.py $(OUT)/4_1_tree.odb $(OUT)/reports/restitch_order_bad.txt 2>&1 \
+	  | tee $(LOG)/check_restitch_bad.log
+	grep -q "FAIL" $(LOG)/check_restitch_bad.log
+
+# TIMING VIEW
+# A repair session's func slack against a fresh session of one corner on the same database
+SIG_timing_view := flow/timing_view.tcl flow/compare_views.py $(SDC)
+.PHONY: check-view-tree check-view-final check-view-bad
+$(OUT)/reports/view_%_compare.txt: $(OUT)/reports/view_%.txt $(SIG)/timing_view
+	for corner in slow fast; do \
+	  TIMING_STAGE=$* TIMING_CORNER=$$corner $(OPENROAD) flow/timing_view.tcl 2>&1 | tee -a $(LOG)/timing_view_$*.log || exit 1; \
+	done
+	python3 flow/compare_views.py $< $(OUT)/reports/view_$*_slow.txt $(OUT)/reports/view_$*_fast.txt \
+	  | tee $@.new
+	mv $@.new $@
+$(OUT)/reports/view_4_1_cts.txt: $(OUT)/4_1_cts.odb
+$(OUT)/reports/view_6_final.txt: $(OUT)/6_final.spef
+check-view-tree: $(OUT)/reports/view_4_1_cts_compare.txt
+check-view-final: $(OUT)/reports/view_6_final_compare.txt
+
+# A fresh figure moved by 2 ps must fail the comparison
+check-view-bad: $(OUT)/reports/view_4_1_cts_compare.txt
+	awk '{ $$3 = sprintf("%.2f", $$3 + 2) } { print }' $(OUT)/reports/view_4_1_cts_slow.txt > $(OUT)/reports/view_bad_slow.txt
+	! python3 flow/compare_views.py $(OUT)/reports/view_4_1_cts.txt $(OUT)/reports/view_bad_slow.txt \
+	  $(OUT)/reports/view_4_1_cts_fast.txt
 
 # TEST-MODE HOLD
 $(OUT)/4_2_test_hold.odb: $(OUT)/4_1_cts.odb $(SIG)/4_2_test_hold
@@ -137,7 +183,7 @@ $(POWER_SOURCES): $(OUT)/6_final.odb $(SIG)/power_sources
 # HAND-OFF VIEWS
 views: $(HANDOFF)/$(TOP)_SS.lib $(HANDOFF)/$(TOP)_TT.lib $(HANDOFF)/$(TOP)_FF.lib \
   $(HANDOFF)/func.sdc $(HANDOFF)/capture.sdc $(HANDOFF)/shift.sdc $(HANDOFF)/$(TOP).lef
-handoff: views handoff-b
+handoff: views $(HANDOFF)/scan_chains.txt handoff-b
 
 $(HANDOFF)/$(TOP)_%.lib: $(OUT)/6_final.spef $(SIG)/views
 	VIEW=liberty VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG)/views_$*.log
@@ -147,11 +193,28 @@ $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).spef $(HANDOFF)/$(TO
   $(OUT)/6_final.spef $(OUT)/6_final.gds $(SIG)/views
 	VIEW=physical $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG)/views_physical.log
 
+# SCAN CHAIN LIST
+# Every chain of the final database in shift order, for the test program
+SIG_scan_chains := scripts/scan_chain_list.py
+.PHONY: scan-chains-bad
+$(HANDOFF)/scan_chains.txt: $(OUT)/6_final.odb $(SIG)/scan_chains
+	mkdir -p $(HANDOFF) $(LOG)
+	$(PYTHON_DB) scripts/scan_chain_list.py $< $@ 2>&1 | tee $(LOG)/scan_chains.log
+
+# The list must be refused on copies of the final database with one chain open, branched, looped
+# or ended on the wrong port, with one scan port missing, and with no scan port at all
+scan-chains-bad: $(OUT)/6_final.odb
+	mkdir -p $(LOG)
+	tests/scan_chain_list/run.sh $< $(OUT)/bad_chain 2>&1 | tee $(LOG)/scan_chains_bad.log
+
 # LAYOUT PICTURE
-# Routing layers of the final GDS, for the README and the run records
-SIG_layout_picture := flow/draw_layout.py
+# The final GDS with faint routing layers, under the SRAM outlines and names, the Gabor array
+# and the pin edges read from the final database, for the README and the run records
+SIG_layout_picture := flow/layout_marks.py flow/draw_layout.py
 .PHONY: picture
 picture: $(OUT)/reports/layout.png
-$(OUT)/reports/layout.png: $(OUT)/6_final.gds $(SIG)/layout_picture
-	mkdir -p $(OUT)/reports
-	klayout -zz -r flow/draw_layout.py -rd gds=$< -rd image=$@ -rd size=640
+$(OUT)/reports/layout.png: $(OUT)/6_final.gds $(OUT)/6_final.odb $(SIG)/layout_picture
+	mkdir -p $(OUT)/reports $(LOG)
+	$(PYTHON_DB) flow/layout_marks.py $(OUT)/6_final.odb $(OUT)/reports/layout_marks.json 2>&1 | tee $(LOG)/layout_picture.log
+	klayout -zz -r flow/draw_layout.py -rd gds=$< -rd marks=$(OUT)/reports/layout_marks.json -rd image=$@ -rd size=1200 \
+	  2>&1 | tee -a $(LOG)/layout_picture.log

@@ -11,9 +11,6 @@ foreach lib [concat [dict get $libraries $corner] $::env(MACRO_LIBS)] {
 set stage $::env(CLOCK_STAGE)
 read_db $::env(OUT)/$stage.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-read_sdc constraints/func_scan.sdc
 
 # PARASITICS
 # Before extraction the clock wires are estimated on M5, as the tree was built
@@ -23,6 +20,9 @@ if {$stage eq "6_final"} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+read_sdc constraints/func_scan.sdc
 
 # AIMS
 # Skew and insertion are the floorplan's aims at SS. Port registers must stay inside the sign-off

@@ -21,7 +21,8 @@ set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
-# The SPEF comes from a session of its own, since extraction here would drop the router's patches
+# The SPEF comes from a session of its own, since extraction here would drop the router's patches.
+# Every session reads it before the constraints, as sign-off does.
 proc read_parasitics {} {
   read_spef -corner slow $::env(OUT)/5_2_route.spef
   read_spef -corner fast $::env(OUT)/5_2_route.spef
@@ -41,9 +42,9 @@ proc slack_line {label} {
 # is written down with its worst slack over both corners, for the repair session to pad.
 if {$step eq "find"} {
   set mode $::env(ECO_MODE)
+  read_parasitics
   read_sdc constraints/$mode.sdc
   read_sdc constraints/scan_ports.sdc
-  read_parasitics
   set found [dict create]
   foreach corner {slow fast} {
     foreach path [find_timing_paths -path_delay min -scene $corner -slack_max $::env(ECO_HOLD_MARGIN) \
@@ -64,9 +65,9 @@ if {$step eq "find"} {
   exit
 }
 
+read_parasitics
 read_sdc constraints/func.sdc
 read_sdc constraints/func_scan.sdc
-read_parasitics
 set summary [open $reports/eco_timing.txt w]
 puts $summary [slack_line "func before"]
 

@@ -50,6 +50,12 @@ foreach corner {slow fast} {
 }
 puts $summary "cells $cells (taps included), filler cells $fill"
 close $summary
+set channel [open $reports/view_6_final.txt w]
+foreach corner {slow fast} {
+  puts $channel [format "%s setup %.2f hold %.2f" $corner \
+    [sta::worst_slack -scene $corner -max] [sta::worst_slack -scene $corner -min]]
+}
+close $channel
 puts [exec cat $reports/final_summary.txt]
 
 # PATHS AND LIMITS

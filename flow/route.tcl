@@ -21,11 +21,15 @@ if {$step eq "global"} {
 } else {
   read_db $::env(OUT)/5_1_grt.odb
 }
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-read_sdc constraints/func_scan.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
+
+# Parasitics come before the constraints, as in sign-off's session
+proc read_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc constraints/func.sdc
+  read_sdc constraints/func_scan.sdc
+}
 
 # LAYERS
 # Signals stay on M2 to M7, the clock on M4 to M7. M8 and M9 belong to the chip grid.
@@ -53,6 +57,7 @@ if {$step eq "global"} {
 
   # Repair on the routed wires. The incremental router follows each change, so the guides stay true.
   estimate_parasitics -global_routing
+  read_constraints
   puts "grt: before repair"
   report_worst_slack -max
   report_worst_slack -min
@@ -94,6 +99,7 @@ if {[count_markers $congestion]} {
   error "route: global route has [count_markers $congestion] congested regions; see $congestion"
 }
 estimate_parasitics -global_routing
+read_constraints
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 puts [format "route: setup WNS %.1f ps at global route" $setup_slack]
 if {$setup_slack < -$::env(ROUTE_SLACK_LIMIT)} {

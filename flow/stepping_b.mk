@@ -108,7 +108,7 @@ B_REPORTS := spare_map.csv spare_map.png base_layers.txt
 
 handoff-b: $(B_HANDOFF)/$(TOP)_SS.lib $(B_HANDOFF)/$(TOP)_TT.lib $(B_HANDOFF)/$(TOP)_FF.lib \
   $(B_HANDOFF)/func.sdc $(B_HANDOFF)/capture.sdc $(B_HANDOFF)/shift.sdc $(B_HANDOFF)/$(TOP).lef \
-  $(addprefix $(B_HANDOFF)/,$(B_REPORTS))
+  $(addprefix $(B_HANDOFF)/,$(B_REPORTS)) $(B_HANDOFF)/scan_chains.txt
 
 $(B_OUT)/6_final.spef: $(B_OUT)/6_final.odb flow/report_final.tcl $(SDC)
 	OUT=$(B_OUT) $(OPENROAD) flow/report_final.tcl 2>&1 | tee $(B_OUT)/logs/6_report.log
@@ -122,6 +122,17 @@ $(B_HANDOFF)/$(TOP).lef $(B_HANDOFF)/$(TOP).v $(B_HANDOFF)/$(TOP).spef $(B_HANDO
 $(addprefix $(B_HANDOFF)/,$(B_REPORTS)): $(B_HANDOFF)/%: $(B_OUT)/reports/%
 	mkdir -p $(B_HANDOFF)
 	cp $< $@
+
+# B's scan chain list follows the content of its script, as A's does
+$(B_SIG)/scan_chains: FORCE
+	@mkdir -p $(B_SIG)
+	@python3 flow/signature.py $(SIG_scan_chains) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; \
+	 elif [ -f $@ ]; then mv $@.new $@; echo "stepping B: signature of scan_chains changed"; \
+	 else mv $@.new $@; touch -d @0 $@; fi
+$(B_HANDOFF)/scan_chains.txt: $(B_OUT)/6_final.odb $(B_SIG)/scan_chains
+	mkdir -p $(B_HANDOFF) $(B_OUT)/logs
+	$(PYTHON_DB) scripts/scan_chain_list.py $< $@ 2>&1 | tee $(B_OUT)/logs/scan_chains.log
 
 # POWER SOURCES
 # Sign-off feeds B's static IR at A's points. B's own database must give exactly those points.

@@ -44,7 +44,9 @@ set_wire_rc -clock -layer M5
 # TEST MODES
 # Hold from scan_in and removal at the reset synchronizers' first stages are false in func, where
 # the tree's hold repair runs. Both test modes are repaired here on the same tree, capture first,
-# then shift, which differs only in scan_en.
+# then shift, which differs only in scan_en. Parasitics come before the constraints in every
+# session, as in sign-off's.
+estimate_parasitics -placement
 if {$step eq "repair"} {
   read_sdc constraints/capture.sdc
   read_sdc constraints/scan_ports.sdc
@@ -59,7 +61,6 @@ if {$step eq "repair"} {
     }
   }
   set_false_path -hold -to $functional
-  estimate_parasitics -placement
   set summary [open $reports/test_hold.txt w]
   puts $summary [slack_line "capture before"]
 
@@ -86,11 +87,9 @@ if {$step eq "repair"} {
 }
 
 # FUNCTIONAL MODE
-# Func slack is read in a session of its own before and after, because the tree stage's session
-# reads the port budgets differently (+1.3 ps of setup at SS there, -11.6 ps fresh, run a4).
+# Func slack is read in a session of its own before and after the test-mode repair
 read_sdc constraints/func.sdc
 read_sdc constraints/func_scan.sdc
-estimate_parasitics -placement
 if {$step eq "baseline"} {
   set channel [open $reports/func_4_1_cts.txt w]
   puts $channel [slacks]

@@ -4,6 +4,8 @@ import sys
 # A change of leaf costs more than any wire inside a chain, so no reordering step adds one
 LEAF_PENALTY = 10000.0
 WINDOW = 400               # farthest partner, in chain positions, that the 2-opt pass tries
+ARRIVAL_WEIGHT = 2.0       # um of SI wire worth one ps of shift hold slack, in the weighted order
+ORDERS = ("distance", "arrival", "weighted")
 
 
 def fail(message):
@@ -18,6 +20,7 @@ class Flop:
         self.qn = (float(fields[4]), float(fields[5]))
         self.si = (float(fields[6]), float(fields[7]))
         self.centre = ((self.qn[0] + self.si[0]) / 2, (self.qn[1] + self.si[1]) / 2)
+        self.arrival = float(fields[8])
 
 
 def distance(a, b):
@@ -31,7 +34,8 @@ def cost(a, b):
 def measure(order):
     wire = sum(distance(a.qn, b.si) for a, b in zip(order, order[1:]))
     across = sum(a.leaf != b.leaf for a, b in zip(order, order[1:]))
-    return wire, across
+    uphill = sum(max(0.0, b.arrival - a.arrival) for a, b in zip(order, order[1:]) if a.leaf != b.leaf)
+    return wire, across, uphill
 
 
 def nearest_path(items, start, end, length):
@@ -73,12 +77,35 @@ class Group:
         return (sum(flop.centre[0] for flop in self.flops) / len(self.flops),
                 sum(flop.centre[1] for flop in self.flops) / len(self.flops))
 
+    def arrival(self):
+        return sum(flop.arrival for flop in self.flops) / len(self.flops)
+
 
 def centre_distance(a, b):
     return distance(a.centre, b.centre)
 
 
-def order_chain(flops):
+# A shift connection loses hold slack when it launches from a leaf clocked earlier than the one
+# that captures. The weighted order charges that difference against the wire.
+def weighted_distance(a, b):
+    return distance(a.centre, b.centre) + ARRIVAL_WEIGHT * max(0.0, b.late - a.late)
+
+
+def within_leaves(order):
+    """Shorten each stretch of one leaf, so that the order of leaves stays as it is."""
+    result = []
+    start = 0
+    for end in range(1, len(order) + 1):
+        if end == len(order) or order[end].leaf != order[start].leaf:
+            stretch = order[start:end]
+            if len(stretch) > 3:
+                stretch = two_opt(stretch, centre_distance)
+            result.extend(stretch)
+            start = end
+    return result
+
+
+def order_chain(flops, mode):
     first, last = flops[0], flops[-1]
     groups = collections.OrderedDict()
     for flop in flops:
@@ -88,10 +115,17 @@ def order_chain(flops):
     end = groups[None] if last.leaf == first.leaf else groups[last.leaf]
     for group in groups.values():
         group.centre = group.centroid()
+        group.late = group.arrival()
 
     # LEAF ORDER
-    sequence = nearest_path(list(groups.values()), start, end, centre_distance)
-    sequence = two_opt(sequence, centre_distance)
+    if mode == "distance":
+        sequence = nearest_path(list(groups.values()), start, end, centre_distance)
+        sequence = two_opt(sequence, centre_distance)
+    elif mode == "arrival":
+        inner = [group for group in groups.values() if group is not start and group is not end]
+        sequence = [start] + sorted(inner, key=lambda group: -group.late) + ([end] if end is not start else [])
+    else:
+        sequence = nearest_path(list(groups.values()), start, end, weighted_distance)
 
     # FLOPS INSIDE EACH LEAF
     # Each leaf is entered at the flop nearest the previous QN and left by nearest neighbour
@@ -105,42 +139,46 @@ def order_chain(flops):
         finish = last if group is end else None
         order.extend(nearest_path(group.flops, entry, finish, centre_distance))
 
-    # The pass runs on the whole chain with the leaf penalty, so it can trade entry and exit flops
-    return two_opt(order, cost)
+    # The pass runs on the whole chain with the leaf penalty, so it can trade entry and exit flops.
+    # Reversing a stretch of leaves would turn their clock order round, so the other orders keep
+    # the pass inside each leaf.
+    if mode == "distance":
+        return two_opt(order, cost)
+    return within_leaves(order)
 
 
 # INPUT
-if len(sys.argv) != 3:
-    fail("usage: restitch_trial.py FLOPS.txt ORDER.txt")
-source, target = sys.argv[1:3]
+if len(sys.argv) != 4 or sys.argv[1] not in ORDERS:
+    fail(f"usage: restitch.py {'|'.join(ORDERS)} FLOPS.txt ORDER.txt")
+mode, source, target = sys.argv[1:4]
 chains = collections.OrderedDict()
 with open(source) as table:
     for line in table:
         fields = line.split()
-        if len(fields) != 8:
+        if len(fields) != 9:
             fail(f"bad line in {source}: {line.strip()}")
         chains.setdefault(int(fields[0]), []).append(Flop(fields))
 if not chains:
     fail(f"no flops in {source}")
 
 # ORDER AND FIGURES
-totals = [0.0, 0, 0.0, 0]
+totals = [0.0, 0, 0.0, 0.0, 0, 0.0]
 with open(target, "w") as out:
     for index, flops in chains.items():
-        order = order_chain(flops) if len(flops) > 2 else list(flops)
+        order = order_chain(flops, mode) if len(flops) > 2 else list(flops)
         if sorted(flop.name for flop in order) != sorted(flop.name for flop in flops):
             fail(f"chain {index} lost or gained flops")
         if order[0] is not flops[0] or order[-1] is not flops[-1]:
             fail(f"chain {index} changed its end flops")
         for flop in order:
             out.write(f"{index} {flop.name}\n")
-        wire_before, across_before = measure(flops)
-        wire_after, across_after = measure(order)
+        before = measure(flops)
+        after = measure(order)
         leaves = len({flop.leaf for flop in flops})
         print(f"restitch: chain {index} has {len(flops)} flops on {leaves} leaves, "
-              f"SI wire {wire_before:.1f} um to {wire_after:.1f} um, "
-              f"across leaves {across_before} to {across_after}")
-        for slot, value in enumerate((wire_before, across_before, wire_after, across_after)):
+              f"SI wire {before[0]:.1f} um to {after[0]:.1f} um, "
+              f"across leaves {before[1]} to {after[1]}, uphill {before[2]:.0f} ps to {after[2]:.0f} ps")
+        for slot, value in enumerate(before + after):
             totals[slot] += value
-print(f"restitch: all chains, SI wire {totals[0]:.1f} um to {totals[2]:.1f} um, "
-      f"across leaves {totals[1]} to {totals[3]}")
+print(f"restitch: all chains in {mode} order, SI wire {totals[0]:.1f} um to {totals[3]:.1f} um, "
+      f"across leaves {totals[1]} to {totals[4]}, uphill {totals[2]:.0f} ps to {totals[5]:.0f} ps")
