@@ -126,6 +126,18 @@ dict for {pin slack} $misses {
   puts $summary [format "test modes: %s at %.1f ps, %d delay cells" $pin $slack $count]
 }
 
+# ELECTRICAL REPAIR
+# Slew limits hold at every corner on the extracted wires. One 109-pin net in a kernel bank read
+# 322.6 ps at FF against its 320 ps limit once routed, where the global route's estimate had kept
+# it inside (run r4), so repair_design runs again here whenever a limit is broken.
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+puts $summary "electrical before: $slew_misses slew and $cap_misses capacitance misses"
+if {$slew_misses || $cap_misses} {
+  repair_design
+  puts $summary "electrical after: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
+}
+
 # FUNC REPAIR
 if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $::env(ECO_HOLD_MARGIN)} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
