@@ -62,7 +62,7 @@ SIG_5_1_grt        := flow/route.tcl $(SDC)
 SIG_5_2_route      := flow/route.tcl $(SDC)
 SIG_5_2_extract    := flow/extract.tcl
 SIG_5_3_eco        := flow/eco_timing.tcl $(SDC) $(TEST_SDC)
-SIG_5_3_route_held := flow/route_held.py
+SIG_5_3_route_held := flow/route_held.py flow/check_route.py
 SIG_6_final        := flow/final.tcl
 SIG_6_gds          := flow/gds.py
 SIG_6_report       := flow/report_final.tcl $(SDC)
@@ -135,7 +135,9 @@ $(OUT)/5_2_route.odb: $(OUT)/5_1_grt.odb $(SIG)/5_2_route
 # TIMING ECO
 # Extracted in a session of its own. Each test mode lists its hold misses in a session of its own,
 # and the repair session pads them and repairs func. Only the nets that changed are routed again,
-# with every other net held as it is.
+# with every other net held as it is. The router misses corner spacing against held nets (one M3
+# marker beside a kernel bank in run r5), so its checker looks again around the routed nets, and
+# the nets beside each marker are routed too in the next round.
 $(OUT)/5_2_route.spef: $(OUT)/5_2_route.odb $(SIG)/5_2_extract
 	EXTRACT_STAGE=5_2_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOG)/5_2_extract.log
 $(OUT)/reports/eco_%.txt: $(OUT)/5_2_route.odb $(OUT)/5_2_route.spef $(SIG)/5_3_eco
@@ -146,8 +148,15 @@ $(OUT)/5_3_eco.odb: $(OUT)/5_2_route.odb $(OUT)/5_2_route.spef $(OUT)/reports/ec
 	rm -f $(OUT)/5_3_eco_placed.odb
 	ECO_STEP=repair $(OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(LOG)/5_3_eco.log
 	if [ -f $(OUT)/5_3_eco_placed.odb ]; then \
-	  HELD_SOURCE=$(OUT)/5_3_eco_placed.odb HELD_NETS=$(OUT)/reports/eco_nets.txt HELD_REPORT=$(OUT)/reports/eco_drc.rpt \
-	  HELD_TARGET=$@ $(PYTHON_DB) flow/route_held.py 2>&1 | tee $(LOG)/5_3_route_held.log; \
+	  cp $(OUT)/reports/eco_nets.txt $(OUT)/reports/eco_open.txt; \
+	  for round in 1 2 3; do \
+	    HELD_SOURCE=$(OUT)/5_3_eco_placed.odb HELD_NETS=$(OUT)/reports/eco_open.txt HELD_REPORT=$(OUT)/reports/eco_drc.rpt \
+	    HELD_TARGET=$@ $(PYTHON_DB) flow/route_held.py 2>&1 | tee $(LOG)/5_3_route_held_$$round.log || exit 1; \
+	    $(PYTHON_DB) flow/check_route.py $@ $(OUT)/reports/eco_check.rpt $(OUT)/reports/eco_open.txt \
+	      2>&1 | tee $(LOG)/5_3_check_$$round.log && exit 0; \
+	    grep -o 'net:[^ ]*' $(OUT)/reports/eco_check.rpt | cut -c5- >> $(OUT)/reports/eco_open.txt; \
+	  done; \
+	  rm -f $@; exit 1; \
 	fi
 	test -f $@
 

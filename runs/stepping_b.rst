@@ -5,7 +5,7 @@ Stepping B is made by ``make eco-b`` from A's routed database. The script
 ``eco/stepping_b.py`` finds the nets by the registers' names, rewires spare
 cells, and routes again only the nets whose pins changed. ``eco/route_b.py``
 then runs the detailed router with every other net held as fixed metal, the
-router's checker looks again at the changed nets (``eco/check_route_b.py``),
+router's checker looks again at the changed nets (``flow/check_route.py``),
 and the GDS is streamed by A's own script.
 
 The run recorded first is B on A's closing run r3, made by ``make -j2 signoff
