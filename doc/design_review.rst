@@ -166,6 +166,70 @@ Findings
      - ``+test=lowcontrast``
      - passes
 
+Release 1.1 review
+------------------
+
+Release 1.1 recovers hold cells and clock balance on stepping A. Its four
+review cases below are answered by run r4 (``make -j2 signoff THREADS=8``
+from an empty build folder), by run r6 (the same command after two fixes to
+the timing ECO, reusing r4's stages up to the detailed route), and by the
+records named in each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - id
+     - case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - L1
+     - Repair's timing view. In 1.0 the tree stage's session read +1.3 ps of
+       func setup at SS where a fresh session of the same database read
+       -11.6 ps, because it chose the port budgets' reference register
+       before the wires were estimated.
+     - medium
+     - Every repair stage reads its parasitics before its constraints, with
+       clocks propagated. Two corners in one repair session and the test-mode
+       stage's scope stay, as known differences.
+     - ``make check-view-tree``, ``make check-view-final`` in r4 and r6
+       (``runs/timing_view.rst``)
+     - passes, within 0.66 ps on the tree and 0.40 ps on the final database
+   * - L2
+     - The leaf order's direction. A chain that visits its leaves from the
+       latest clock arrival to the earliest gains shift hold slack at every
+       change of leaf, but its SI wire runs back and forth across the core.
+     - low
+     - The leaves are visited by distance. By arrival, the tree stage left
+       567 fewer HB cells (58 um²) for 37.5 mm more SI wire, and the weighted
+       order 205 fewer for 4.5 mm.
+     - tree stage in three orders (``runs/scan_restitch.rst``)
+     - distance order kept
+   * - L3
+     - The SRAM clock pins against the aims. The twelve SRAMs arrived 8 to
+       37 ps after the registers' mean in 1.0 and set the skew, while the
+       registers alone spread over about 43 ps.
+     - medium
+     - Each SRAM clock buffer is hung on the net and sized so that its pin
+       arrives nearest the mean. Three attempts on the tree itself (SLVT
+       buffers, wires estimated on M4, larger buffers) each raised the skew.
+     - ``make report-clock CLOCK_STAGE=6_final`` in r4
+       (``runs/clock_aims.rst``)
+     - SRAM pins within -18.1 to +20.0 ps of the mean; skew 45.6 ps and
+       insertion 307.5 ps, both aims still missed
+   * - L4
+     - B's metal-only claim across a base-layer revision. A 1.1 moves cells on
+       every layer, so a B made against A 1.0 would not be metal-only against
+       A 1.1, nor B 1.1 against A 1.0.
+     - high
+     - B 1.1 is made by ``make eco-b`` on A 1.1's final database and claimed
+       metal-only against A 1.1 alone. The specification and the integration
+       notes name the pairs.
+     - ``make compare-b`` and ``make compare-b-bad`` in r6
+     - open
+
 Checked without a fault
 -----------------------
 

@@ -12,6 +12,10 @@ is a metal-only respin of A's routed database: spare cells are rewired for two
 changes, and every cell, pin, supply wire and layer below M1 stays as in A. The
 chip therefore sees one footprint, one pin list and one power grid for both.
 
+There are two releases of the pair. Release 1.1 is a new base-layer revision
+of A, with its own B made from it. A 1.1 shares no mask with A 1.0, and B 1.1
+is metal-only against A 1.1 alone (see `Release 1.1 against 1.0`_).
+
 Clocks
 ------
 
@@ -151,9 +155,13 @@ chain    clock          ports
 =======  =============  ===================================
 
 Shift and capture run at 10 ns on both clocks. The chains are stitched by
-location after placement, so their lengths are known only from the final
-netlist. Stepping B uses a spare scan flop that is already on a chain, so the
-chains of both steppings have the same flops in the same order.
+location after placement and, from release 1.1, ordered again by clock leaf in
+the clock tree stage. Chains 0 to 6 hold 1,473 or 1,474 flops and chain 7
+holds 103. Every flop drives the next from QN, so each stage inverts. Stepping
+B uses a spare scan flop that is already on a chain, so within a release the
+chains of both steppings have the same flops in the same order. The order of
+each release is listed in ``doc/scan_chains/``, and each hand-off carries the
+list traced from its own final database (``scan_chains.txt``).
 
 Stepping B
 ----------
@@ -199,17 +207,47 @@ netlist        ``uppingham.v``                    with scan chains
 SPEF           ``uppingham.spef``                 ASAP7 has one set of extraction rules
 SDC            ``func.sdc``, ``capture.sdc``,     one per mode
                ``shift.sdc``
+scan chains    ``scan_chains.txt``                every chain's ports, length and flops in shift order,
+                                                  traced from the stepping's final database
 spare map      ``spare_map.csv``,                 stepping B only: every spare group and cell, the
                ``spare_map.png``                  cells that B uses and the change each serves
 base layers    ``base_layers.txt``                stepping B only: every layer below M1 flattened and
                                                   compared with A's GDS, which must leave no shape
 =============  =================================  ======================================================
 
-==========  ==========================================  ====================================================
-stepping    run that made the views                     state
-==========  ==========================================  ====================================================
-A           ``make handoff`` on run r3 in                signed off (SIGNOFF PASS), release 1.0
-            ``build/uppingham``
-B           ``make handoff-b`` on B made from r3, in     signed off (SIGNOFF PASS), release 1.0
-            ``build/uppingham_b``
-==========  ==========================================  ====================================================
+=======  ========  ==============================================  ========================================
+release  stepping  run that made the views                         state
+=======  ========  ==============================================  ========================================
+1.1      A         ``make handoff`` on run r6 in                   signed off (SIGNOFF PASS)
+                   ``build/uppingham``
+1.1      B         ``make handoff-b`` on B made from r6, in         not yet signed off
+                   ``build/uppingham_b``
+1.0      A         ``make handoff`` on run r3                      signed off (SIGNOFF PASS)
+1.0      B         ``make handoff-b`` on B made from r3            signed off (SIGNOFF PASS)
+=======  ========  ==============================================  ========================================
+
+The views of 1.0 are rebuilt from commit 1776623, and those of 1.1 from
+commit d39904e, each with ``make -j2 signoff THREADS=8`` and then
+``make handoff`` from an empty build folder.
+
+Release 1.1 against 1.0
+-----------------------
+
+For the chip, 1.1 keeps the footprint, the pins and their order, the supply
+straps, the clocks, the register map and the function of both steppings.
+What differs is the layout inside the block:
+
+- Every mask of A differs. A 1.1 is a new base-layer revision, so a chip
+  that takes A 1.1 takes a full mask set. B 1.1 is metal-only against A 1.1,
+  and cannot be built on A 1.0's base layers.
+- The scan chains have a new order inside. Ports, lengths, membership, the
+  first and last flop of each chain and the polarity at ``scan_out`` are as
+  in 1.0, but a test program must be generated from 1.1's own list
+  (``doc/scan_chains/release_1.1.txt``, or ``scan_chains.txt`` in the
+  hand-off).
+- The Liberty views have new arcs and the SPEF is new. The mean clock
+  insertion at SS is 307.5 ps against 307.8 ps, and the port registers stay
+  within 10.7 ps of it (9.4 ps in 1.0), so the port timing seen by the chip
+  moves by a few picoseconds. The chip must still be timed on 1.1's views.
+- Power on the workload at TT is 57.26 mW against 57.34 mW, and static IR
+  drop stays at 1.17% of the supply, with the same feed points.

@@ -387,6 +387,29 @@ into A:
 B uses spare cells only, changes nothing below M1, and is a script on A's
 routed database.
 
+Releases
+--------
+
+Both releases have the same RTL, function, outline, pins and stepping B
+patch. They differ in the layout of stepping A, and so in every mask.
+
+=======  ===============================================  ================================================
+release  stepping A                                       stepping B
+=======  ===============================================  ================================================
+1.0      commit 1776623, run r3                           metal-only respin of A 1.0
+1.1      new base-layer revision: chains restitched by    metal-only respin of A 1.1, and metal-only
+         clock leaf, SRAM clock buffers placed again,     against A 1.1 alone
+         2,687 hold cells in place of 5,930
+=======  ===============================================  ================================================
+
+Removing the hold cells moves cells on every layer, so A 1.1 and A 1.0 share
+no mask, and B 1.1 cannot be made from A 1.0's masks. Each release keeps its
+own scan chain order. Chain ports, membership, lengths and the first and last
+flop of each chain are the same in both, but the order inside the chains
+differs, so a test program written for 1.0's chains does not fit 1.1. The
+order of each release is listed in ``doc/scan_chains/``, flop by flop in
+shift order.
+
 Floorplan
 ---------
 
@@ -491,7 +514,9 @@ Clocks
 
 The ``core_clk`` tree is built from the pin at the centre of the south edge.
 The SRAM clock pins are leaves of the register tree, so a macro is clocked
-with the flops around it and the SRAM paths need no clock offset. At SS we
+with the flops around it and the SRAM paths need no clock offset. Each SRAM
+clock pin has a buffer of its own, hung where its arrival lies nearest the
+registers' mean. At SS we
 aim at 40 ps of skew and 300 ps of insertion delay. Port budgets count from
 the mean clock arrival at the registers, so the registers on port paths must
 stay within the sign-off port-skew window for ASAP7 (5% of the period or
@@ -520,7 +545,10 @@ There are eight chains, each on its own bit of ``scan_in`` and
 ``scan_out``. Chains 0 to 6 run on ``core_clk`` and chain 7 on ``ring_clk``.
 They are stitched by location after placement, one clock domain each, and no
 chain ends on a synchronizer's first stage. With about 8,000 flops
-(estimate) a core chain holds about 1,100 flops.
+(estimate) a core chain holds about 1,100 flops. From release 1.1 the clock
+tree stage orders each chain again by clock leaf, so that a shift connection
+crosses from one leaf to another only where the chain must. Ports,
+membership, lengths and the end flops stay as stitched.
 
 Spare cells
 -----------

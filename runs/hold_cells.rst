@@ -110,10 +110,46 @@ We would remove the cells in this order, skew first:
   own timing rather than 0 ps. This is a budget change and must be agreed at
   chip level.
 
+Release 1.1 (run r4)
+--------------------
+
+The first two removals went into the tree stage: the chains are restitched by
+clock leaf (``scan_restitch.rst``), and each SRAM clock buffer is hung where
+its pin arrives nearest the registers' mean (``clock_aims.rst``). Final
+databases of release 1.0 (run r3, from the closure record) and release 1.1
+(run r4, ``make report-hold-cells``)::
+
+    hold cells: 2687 (2687 HB4xp67_ASAP7_75t_L)
+    chains: 2311, 768 reaching logic, 158 feeding more than one class
+
+===========================  ===========  ===========  =============  =======================================
+class                        1.0 cells    1.1 cells    1.1 area um²   cause of the change
+===========================  ===========  ===========  =============  =======================================
+SRAM input                   1,313        1,275        130.1          SRAM clocks no longer late; the 50 ps
+                                                                      library hold keeps about one a pin
+flop to flop, across leaves  178          259          26.4           same tree; chains that fed both an SRAM
+                                                                      and a scan input are classed anew
+scan                         4,369        1,084        110.6          chains restitched by leaf
+reset                        4            3            0.3            removal padding from the timing ECO
+input port to flop           66           66           6.7            ports keep a 0 ps minimum input delay
+total                        5,930        2,687        274.2
+===========================  ===========  ===========  =============  =======================================
+
+The scan row keeps 1,084 cells. The 1,556 changes of leaf that the chains
+still need cross at a mean skew of 19.5 ps, and 898 of the 1,051 scan chains
+are across leaves. The SRAM row is close to its floor: 1,252 SRAM inputs are
+driven, and the 50 ps library hold alone needs about one HB4 for each at FF.
+The flop-to-flop row grew by 81 cells. The tree is built by the same builder
+on the same placement as in 1.0, and the row's mean skew (33.0 ps) is below
+the 34.3 ps of the r2 table above. In r2, 674 chains fed both an SRAM input
+and a scan input and were classed by their tightest endpoint, so part of the
+growth is likely cells that the scan row used to count. The path-by-path
+trace of that growth was not made.
+
 Not checked
 -----------
 
-The figures have not been repeated after any of these changes. The classes come
+The 1.0 figures have not been repeated after the third and fourth changes. The classes come
 from func mode only, so cells that a test-mode repair adds are classed by pin,
 and a data pin by the first driver ahead of the chain. The SRAM timing rests
 on the typical-only macro views. The split between the SRAM and scan rows

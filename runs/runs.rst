@@ -24,6 +24,11 @@ same, detailed route and fill (e)          final           +17.9     0          
 r3: 56% outline, test-mode hold (g)        clock tree      -11.6     not read   +14.2 (b)   not run    no     not read
 same, global route                         global route    -5.6      -37.0      +8.8 (b)    0          no     not read
 same, detailed route, ECO and fill (h)     final           +7.5      0          +8.3 (f)    0          0      9,648
+r4: restitch, SRAM clocks, one view (i)    clock tree      -2.3      not read   +13.6 (b)   not run    no     not read
+same, global route                         global route    -8.7      -50.3      +5.1 (b)    0          no     not read
+same, detailed route, ECO and fill (j)     final           +10.2     0          +6.7 (f)    0          0      9,317
+r5: ECO repairs slew at FF (k)             final           +10.2     0          +6.7 (f)    0          1 (k)  9,318
+r6: ECO checks corner spacing (k)          final           +10.2     0          +6.7 (f)    0          0      9,318
 =========================================  ==============  ========  =========  ==========  =========  =====  ==========
 
 (a) Signal nets only, before the clock tree.
@@ -46,6 +51,24 @@ same, detailed route, ECO and fill (h)     final           +7.5      0          
     cells and routed 15 nets with every other net held, in 11 minutes for the
     whole stage. Area is the final standard-cell
     area that sign-off reports.
+
+(i) Run r4 in ``build/uppingham``, ``make -j2 signoff THREADS=8`` from an
+    empty build folder at commit 6e717bf: the chains restitched by clock leaf
+    inside the tree stage, each SRAM clock buffer hung where its pin arrives
+    nearest the registers' mean, and every repair session reading its
+    parasitics before its constraints (``scan_restitch.rst``,
+    ``clock_aims.rst``, ``timing_view.rst``). The tree's setup figure is the
+    fresh slow-corner session (-2.93 ps in the stage's own session).
+(j) The detailed router took 72 minutes at eight threads (peak 21.2 GB), with
+    15,612 markers after the first pass, 1,838, 1,007, 9 and then none. The
+    timing ECO padded two test-mode endpoints with four HB4 cells and routed
+    six nets with every other net held. Setup is the final report's at SS and
+    hold the fresh FF session of ``make check-view-final``; sign-off's figures
+    are in ``closure.rst``.
+
+(k) Runs r5 and r6 reran r4's folder from the timing ECO, at commits 7dad12e
+    and d39904e (``release_1_1.rst``). r5 left one M3 corner-spacing marker
+    that the held-net route could not see. r6 is release 1.1's run.
 
 The run with the gap between stacked macros routed clean in 93 minutes at eight
 threads. It was not taken further, because the first sign-off on the earlier

@@ -1,20 +1,20 @@
 name,figure,value
 uppingham,bench_frame_cycles,9216
 uppingham,bench_frame_pixels,9216
-uppingham,cell_area_um2,9648.34
+uppingham,cell_area_um2,9317.84
 uppingham,core_area_um2,25704.4
 uppingham,die_area_um2,26401.7
 uppingham,excepted_endpoints,526
 uppingham,exceptions,26
 uppingham,frame_cycles_per_pixel,1
-uppingham,hold_slack_ns,0.008259
+uppingham,hold_slack_ns,0.006682
 uppingham,max_delays_ns,10.909
 uppingham,period_ns,0.909
-uppingham,power_mw,57.3418
-uppingham,setup_slack_ns,0.007507
+uppingham,power_mw,57.2638
+uppingham,setup_slack_ns,0.010239
 uppingham,synth_cells,57525
 uppingham,timed_endpoints,65834
-uppingham,wire_length_um,315794
+uppingham,wire_length_um,305455
 uppingham_b,bench_frame_cycles,9216
 uppingham_b,bench_frame_pixels,9216
 uppingham_b,cell_area_um2,9648.34

@@ -1,0 +1,144 @@
+Release 1.1 of stepping A and its stepping B
+============================================
+
+Release 1.0 (commit 1776623, run r3) spent 605 um² of stepping A on 5,930 HB4
+hold cells, missed the skew aim by 17.6 ps, and repaired against another
+timing view than sign-off's. Release 1.1 removes those causes in the tree
+stage and rebuilds B on the new A. Function, RTL, B's patch and the outline
+are unchanged. The causes and fixes are recorded in ``timing_view.rst``,
+``scan_restitch.rst``, ``clock_aims.rst`` and ``hold_cells.rst``.
+
+Runs
+----
+
+Run r4 was ``make -j2 signoff THREADS=8`` from an empty build folder at
+commit 6e717bf. It routed A clean and signed it off with one failing check::
+
+    FAIL  electrical   16 of 19 items passed, 729 s
+            fail slew/func/FF: 9 pins over; worst u_filter_pass.u_kernel_select.g_bank[0].u_bank.g279/A1 0.3226 ns (at most 0.32), ...
+    SIGNOFF FAIL uppingham (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+A placement buffer drives a 109-pin net in kernel bank 0, whose slew at FF
+came out 2.6 ps over the 320 ps limit of the FF library once the wires were
+extracted. The global route's repair had kept it inside on estimated wires.
+The run was stopped during B's stages, since B is made from A's final
+database.
+
+The timing ECO now counts slew and capacitance misses on the extracted wires
+with both corners loaded, and runs ``repair_design`` when there is one
+(commit 7dad12e). Run r5 was ``make -j2 signoff THREADS=8`` at that commit in
+r4's build folder. By content signature it reused every stage of r4 up to the
+detailed route and ran again from the timing ECO::
+
+    electrical before: 9 slew and 0 capacitance misses
+    electrical after: 0 slew and 0 capacitance misses
+    route_held: 63022 nets held, 8 to route
+    route_held: 0 router markers, 0 on the routed nets
+
+Sign-off then passed electrical and failed one marker in two checks::
+
+    FAIL  routing      5 of 6 items passed, 1482 s
+            fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt: net9242 and u_filter_pass.u_kernel_select.g_bank[0].u_bank.macro_rdata[83] at 101.079 118.973 um
+    FAIL  drc          3 of 4 items passed, 1546 s
+            fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (101.08, 118.97) in uppingham; stock blocks have none
+    SIGNOFF FAIL uppingham (not signed off): 26 passed; failed: routing, drc; ...
+
+``net9242`` is one of the nets that the ECO routed. The held-net route gives
+every other net to the router as fixed metal, and the router does not check
+corner spacing against it. Stepping B's ECO route had met the same trap and
+already checked again around its nets. That checker now serves both
+(``flow/check_route.py``): after each held-net route it looks again at every
+tile that a routed net crosses, with all nets ordinary, and the nets beside a
+marker are left open for the next round, at most three (commit d39904e).
+Run r6 was ``make -j2 signoff THREADS=8`` at that commit, again in r4's
+folder, from the timing ECO on.
+
+A's sign-off in r6 passed, in 28 minutes at eight jobs::
+
+    PASS  electrical   19 of 19 items passed, 502 s
+    PASS  slack        69 of 69 items passed, 511 s
+    PASS  power        4 of 4 items passed, 832 s
+    PASS  clocks       24 of 24 items passed, 858 s
+    PASS  routing      6 of 6 items passed, 1099 s
+    PASS  ir           2 of 2 items passed, 1234 s
+    PASS  drc          3 of 3 items passed, 1550 s
+    PASS  mutants      2 of 2 items passed, 1658 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS uppingham: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+B's stages in r6 ended with its ECO route clean after the third round of the
+corner-spacing check. Its sign-off had not ended when this record was written.
+
+The detailed router took 72 minutes at eight threads in r4 (peak 21.2 GB).
+r4 took 2 hours 40 minutes from the empty folder to A's verdict, and r6 one
+hour from the timing ECO to A's verdict, with B's stages beside A's checks.
+
+Figures
+-------
+
+Stepping A, release 1.0 (run r3) against 1.1 (run r6). Sign-off figures
+unless named.
+
+=====================================  ==============  ==============
+figure                                 1.0             1.1
+=====================================  ==============  ==============
+HB cells (``make report-hold-cells``)  5,930           2,687
+cell area (um²)                        9,648.3         9,317.8
+placed cells                           67,258          64,007
+power on the workload at TT (mW)       57.34           57.26
+func setup at SS / TT / FF (ps)        +7.5 / +145.4   +10.2 / +137.2
+                                       / +207.4        / +201.9
+func hold at SS / TT / FF (ps)         +33.8 / +20.1   +29.7 / +16.7
+                                       / +8.3          / +6.7
+capture and shift hold, FF (ps)        +8.3            +6.7
+``core_clk`` skew at SS (clock report) 57.6            45.6
+``core_clk`` insertion at SS (ps)      307.8           307.5
+clock slew at TT (ps)                  28.8            26.6
+static IR (%)                          1.17            1.17
+SI wire, placement estimate (um)       27,712          19,958
+=====================================  ==============  ==============
+
+Hold at FF fell from +8.3 to +6.7 ps. The worst hold path at FF in r6's
+final report runs from the input port ``pxb_tdata[6]``, with its 0 ps minimum
+input delay, to ``u_filter_pass.sample_pixel[6]_reg``. 1.0's worst path was
+not recorded, so the two were not compared.
+
+Power
+-----
+
+Power on the workload at TT fell from 57.34 to 57.26 mW. By group, from
+sign-off's instance table of r6 (``scripts/power_split.py``)::
+
+    group                      instances        mW
+    hold cells                      2687     0.042
+    SRAM clock buffers                15     0.280
+    clock tree buffers              1564     9.659
+    clock tree dummy loads          1120     1.295
+    scan flops                     10417    11.542
+    SRAMs (switching only)            12     0.022
+    other cells                   264025     4.424
+    all instances                 279840    27.264
+
+The SRAMs add 30.0 mW (2.5 mW each) to the 27.26 mW of the instances.
+r3's database was not rebuilt, so 1.0's split is estimated, and the
+-0.08 mW of change splits as follows:
+
+- Hold cells: about -0.05 mW. An HB4 cell draws 16 nW on average in 1.1, so
+  1.0's 5,930 cells drew about 0.09 mW against 1.1's 0.04 mW. The cells sit
+  on QN-to-SI and SRAM write paths, which switch little in the workload.
+- Clock tree: taken as unchanged. The builder, its settings and the
+  placement are those of 1.0, and only the fifteen SRAM clock buffers moved
+  (0.28 mW in all). It was not measured on 1.0.
+- The rest: about -0.03 mW, mostly the 7.8 mm of SI wire that the restitch
+  removed, since every QN switches with the data in func mode.
+
+Open
+----
+
+- The skew and insertion aims are missed, with 45.6 and 307.5 ps at SS as
+  the best figures (``clock_aims.rst``).
+- No single run from an empty build folder gave both verdicts. r4 was made
+  from empty at 6e717bf, and r6 reran it from the timing ECO at d39904e,
+  where every earlier stage has the same inputs.
+- Stepping B 1.1 is not yet signed off.

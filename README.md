@@ -13,81 +13,109 @@ nearest orientation bin, sticky minutiae-FIFO overflow flag in STATUS bit 8).
 
 ![final routed layout of stepping A, M2 to M7](runs/uppingham_layout.png)
 
-**Both steppings are signed off.** Both come from run r3,
-made from an empty build folder by `make -j2 signoff THREADS=8` at commit
-90f451d: A through the timing ECO to GDS, and B from A's routed database.
-In that run the sign-off command on A ended in SIGNOFF FAIL only because the
-pending rows left from the first layout no longer matched any miss ("nothing
-fails under the pending row ... remove the row"), so the make run returned an
-error. Every check's own items passed. With the rows removed, `signoff run signoff/uppingham.toml -D
-out=build/uppingham --record` on the same database gave SIGNOFF PASS (28
-checks pass, six not applicable). The sign-off of B in the
-`make signoff` run gave SIGNOFF PASS (29 checks pass, five not applicable).
+**Release 1.1.** Stepping A is a new base-layer revision with the scan chains
+restitched by clock leaf, its SRAM clocks balanced and 2,687 hold cells in
+place of 5,930. Stepping B is its metal-only respin. Run r6 signed
+stepping A off: SIGNOFF PASS, 28 checks passing and six not applicable, and
+every check of the project's own passed in the same run. Stepping B 1.1 is built by the same run on A 1.1; its sign-off had not ended at this commit.
 
-**Release 1.0** is the commit tagged `v1.0`. Its layouts and verdicts are those
-of run r3, made by `make -j2 signoff THREADS=8` at commit 90f451d. No stage
-script, constraint or RTL file has changed since, so `make signoff` at the
-release reuses every stage of r3 and runs the checks and the sign-off command
-again. The hand-off views of both steppings come from `make handoff` on r3
-(`doc/integration.rst`).
+## Releases
+
+| release | design and flow | run | what changed | figures that moved (stepping A) | how to rebuild |
+|---|---|---|---|---|---|
+| 1.0 | commit 1776623 | r3, `make -j2 signoff THREADS=8` at commit 90f451d, whose stages are those of 1776623 | first release of both steppings | HB cells 5,930; cell area 9,648.3 um²; power 57.34 mW; skew 57.6 ps and insertion 307.8 ps at SS; func setup at SS +7.5 ps, hold at FF +8.3 ps | `git checkout 1776623`, empty `build/`, `make -j2 signoff THREADS=8` |
+| 1.1 | commit d39904e | r6: `make -j2 signoff THREADS=8` at d39904e in the folder of r4 (the same command from an empty build folder at 6e717bf), rerun from the timing ECO, whose two fixes r4 and r5 called for | scan chains restitched by clock leaf in the tree stage; SRAM clock buffers hung where each pin arrives nearest the registers' mean; every repair stage reads its parasitics before its constraints; the timing ECO repairs slew on the extracted wires and checks corner spacing around the nets it routes | HB cells 5,930 to 2,687; cell area 9,648.3 to 9,317.8 um²; power 57.34 to 57.26 mW; `core_clk` skew at SS 57.6 to 45.6 ps, insertion 307.8 to 307.5 ps; func setup at SS +7.5 to +10.2 ps, hold at FF +8.3 to +6.7 ps | `git checkout d39904e` (or a later commit of this release), empty `build/`, `make -j2 signoff THREADS=8` |
+
+A 1.1 is a new base-layer revision of A: the restitched chains and the
+removed hold cells move cells on every layer, so A 1.1 and A 1.0 share no
+mask. B 1.1 is the metal-only respin of A 1.1 and is metal-only against A 1.1
+alone, as B 1.0 is against A 1.0. The scan chains of the two releases have
+the same ports, flops, lengths and end flops, but a different order inside,
+so a test program written for 1.0's chains does not fit 1.1. Both orders are
+listed flop by flop in `doc/scan_chains/`. Commits after d39904e in release
+1.1 change documents and records only. Rebuilding 1.0 at its commit judges
+it against the specification's limits of its time: today's limits add the
+cell-area goal, which 1.0 misses (9,648.3 against 9,500 um²).
 
 The RTL of stepping A is frozen at commit dd2cfe3. Stepping B is A's RTL with
 `eco/stepping_b.patch`, made by a metal-only ECO on A's routed database.
 
 ## Status
 
-- Closed in r3 (`runs/closure.rst`): the outline (26,402 um² against 26,500,
-  56.46% utilization at global placement), hold and removal in capture and
-  shift (repaired after the tree, with a timing ECO on the routed database
-  that routes only its own nets), and the `ring_clk` leaf that was slow at TT
-  (the ring reset synchronizer now stands by `ring_node`).
-- Aims missed: `core_clk` skew is 57.6 ps at SS against 40 and insertion
-  307.8 ps against 300. The SRAM clock pins arrive 8 to 37 ps after the
-  registers' mean, and the kernel banks set the skew. Balancing the gated
-  branches with a buffer ahead of each gate overshot and was not kept.
-- Over the plan: 5,930 HB hold cells against 1,250 to 5,000, three quarters of
-  them on scan connections between leaves. Restitching the chains by leaf after
-  the tree cut the count to 3,205 in a trial (`runs/scan_restitch.rst`) and is
-  not yet in the flow. 71,060 placed cells against the plan's 50,000.
+Closed at this commit, in run r6 unless named:
+
+- Hold cells: 2,687 HB4 cells (274 um²) against the plan's 1,250 to 5,000 and
+  the release target of 3,500, from 5,930 in 1.0. By class: 1,084 on scan
+  connections (4,369 in 1.0), 1,275 on SRAM inputs (1,313), 259 flop to flop
+  across leaves (178), 66 from input ports and 3 on the reset synchronizer
+  (`runs/hold_cells.rst`).
+- Cell area 9,317.8 um² against the goal of 9,500 (9,648.3 in 1.0), and power
+  on the workload at TT 57.26 mW against 1.0's 57.34 mW
+  (`runs/release_1_1.rst` splits the change).
+- One timing view: every repair stage reads its parasitics before its
+  constraints, and its func slack agrees with fresh single-corner sessions
+  within 0.66 ps on the tree and 0.40 ps on the final database
+  (`runs/timing_view.rst`).
+- Scan chains restitched by clock leaf inside the tree stage, with the same
+  ports, flops, lengths and end flops; `make test-scan` passes through all
+  eight chains on the final database (`runs/scan_restitch.rst`).
+- SRAM clock pins within -18.1 to +20.0 ps of the registers' mean arrival
+  at SS, where they were 8 to 37 ps late in 1.0 (`runs/clock_aims.rst`).
+- Every 1.0 figure is still met: func, capture and shift setup, hold and
+  removal at SS, TT and FF; clock slew at TT; the outline and utilization;
+  spares; SLVT; IR; DRC, LVS and routing (table below).
+
+Open:
+
+- Aims missed, with their best figures: `core_clk` skew 45.6 ps at SS
+  against 40 (57.6 in 1.0) and insertion 307.5 ps against 300 (307.8). The
+  registers alone spread over 41.8 ps, and three attempts on the tree (SLVT
+  buffers, wires estimated on M4, larger buffers) each raised the skew
+  (`runs/clock_aims.rst`).
+- Run r6 is not the single clean run from an empty build folder. Run r4 was
+  (`make -j2 signoff` at 6e717bf), and failed A's sign-off on one slew
+  miss; r5 and r6 reran from the timing ECO in r4's folder after its two
+  fixes. Every stage before the ECO has the same inputs at d39904e as in r4.
+  A run from an empty build folder at d39904e has not been made.
+- Stepping B 1.1: built in run r6 from A 1.1, its own checks and sign-off not yet ended at this commit.
 - Mutants 11 and 22 survive. Each changes behaviour only in a condition that
   monitors bound into the RTL (`make test-probes`) never see in the twelve
-  bench runs on either stepping, and the bench cannot reach inside the design.
-- Not run: a clean clone through `make signoff` (r3 was built from an empty
-  build folder in the working tree). CI runs the test command and the flow
-  through global placement on a clean clone.
-
+  bench runs on either stepping.
+- 64,007 placed cells (67,809 with taps) against the plan's 50,000.
 
 ## Targets and results
 
-Stepping A's figures come from run r3 (`build/uppingham`, made from an empty
-build folder by `make -j2 signoff THREADS=8` at commit 90f451d, with the
-sign-off command run again on the same database as described under Status).
-SRAM paths rest on the kit's typical-only macro views with a 10% derate and
-are estimates.
+Release 1.1's figures come from run r6 (`build/uppingham`,
+`make -j2 signoff THREADS=8` at commit d39904e, rerun from the timing ECO in
+the folder that run r4 built from empty), and 1.0's from run r3. SRAM paths
+rest on the kit's typical-only macro views with a 10% derate and are
+estimates.
 
-| target | specification | stepping A (r3) | stepping B | measured by |
-|---|---|---|---|---|
-| throughput, cycles per pixel | at most 1.02 | 1.000 (9,216 cycles per 96x96 frame) | 1.000 | sign-off `goals`, bench `test=workload` |
-| bench, twelve runs | all pass | all pass on RTL and on both netlists | all pass on B's RTL and both netlists, with B's own checks | sign-off `bench`, `gatesim` |
-| coverage, lines / branches | 90% / 90% | 99.4% / 98.6% | 99.2% / 98.5% on B's RTL | sign-off `coverage` |
-| mutants, all / control | 85% / 70% | 93.3% / 100% (28 of 30, 20 of 20) | 93.3% / 100% | sign-off `mutants` |
-| func setup, SS / TT / FF | slack at least 0 | +7.5 / +145.4 / +207.4 ps | +7.4 / +146.4 / +207.3 ps | sign-off `slack` |
-| func hold, SS / TT / FF | slack at least 0 | +33.8 / +20.1 / +8.3 ps | +33.8 / +20.6 / +8.3 ps | sign-off `slack` |
-| capture and shift hold, SS / TT / FF | slack at least 0 | +29.3 / +16.1 / +8.3 ps | +28.1 / +17.2 / +8.3 ps | sign-off `slack` |
-| clock slew at TT | at most 60 ps | 28.8 ps (`core_clk`), 16.3 ps (`ring_clk`) | 28.8 ps | sign-off `clocks`, `make report-clock` |
-| port registers from the mean arrival | 45.5 ps (`core_clk` in func), 500 ps in the test modes | 9.4 ps in func, 18.5 ps in the test modes | as A | sign-off `clocks` |
-| `core_clk` skew / insertion at SS | aim 40 ps / 300 ps | 57.6 / 307.8 ps with the SRAM clock pins, missed (42.6 / 230.0 at TT, 35.1 / 185.4 at FF); sign-off's own skew figure 39.6 ps | same tree | `make report-clock CLOCK_STAGE=6_final` |
-| die area | at most 26,500 um² | 26,402 um² (162.432 x 162.540 um) | same outline | sign-off `goals` |
-| utilization over rows at global placement | 56.0% to 56.5% | 56.46% of 15,283 um² | same rows | `make check-floorplan` |
-| static IR, VDD / VSS | at most 2% | 1.12% / 1.17% (7.8 / 8.2 mV) | 1.12% / 1.17% | sign-off `ir` |
-| power on the workload (TT) | | 57.3 mW, 30.0 mW of it in the twelve SRAMs at 2.5 mW each | 57.3 mW | sign-off `power` |
-| DRC, LVS, routing | clean | DRC 3 of 3, LVS 7 of 7, routing 6 of 6 | DRC 3 of 3, LVS 7 of 7, routing 6 of 6; 0 cells added, removed, resized or moved; no shape changed below M1 | sign-off `drc`, `lvs`, `routing` |
-| crossings | listed and structured | 9 of 9 | 9 of 9 | sign-off `crossings` |
-| SLVT share | at most 35% | 0.52% (350 of 67,258 cells) | 0.52% | `make check-cells` |
-| spares | at least 1.9% of the final cell area | 2.09% (201.9 of 9,648.3 um²), 213 groups, 149 over the array | 15 of the spare cells used (9 rounding, 4 overflow flag, 2 STATUS bit 8) | `make check-cells` |
-| scan chains | 8 chains shift on the final netlist | 7 of 1,473 to 1,474 flops on `core_clk`, 103 on `ring_clk`, all pass | all pass, the flag's spare flop on its chain | `make test-scan` |
-| hold delay cells | plan 1,250 to 5,000 | 5,930, over the plan (4,369 on scan connections) | same cells | `make report-hold-cells` |
-| cells | plan about 50,000 | 57,525 synthesized, 71,060 placed with taps and spares | same cells | sign-off `size` |
+| target | specification | 1.0, stepping A (r3) | 1.1, stepping A (r6) | 1.1, stepping B | measured by |
+|---|---|---|---|---|---|
+| throughput, cycles per pixel | at most 1.02 | 1.000 | 1.000 (9,216 cycles per 96x96 frame) | open | sign-off `goals`, bench `test=workload` |
+| bench, twelve runs | all pass | all pass | all pass on RTL and on both netlists | open | sign-off `bench`, `gatesim` |
+| coverage, lines / branches | 90% / 90% | 99.4% / 98.6% | 99.4% / 98.6% | open | sign-off `coverage` |
+| mutants, all / control | 85% / 70% | 93.3% / 100% | 93.3% / 100% (28 of 30, 20 of 20) | open | sign-off `mutants` |
+| func setup, SS / TT / FF | slack at least 0 | +7.5 / +145.4 / +207.4 ps | +10.2 / +137.2 / +201.9 ps | open | sign-off `slack` |
+| func hold, SS / TT / FF | slack at least 0 | +33.8 / +20.1 / +8.3 ps | +29.7 / +16.7 / +6.7 ps | open | sign-off `slack` |
+| capture and shift hold, SS / TT / FF | slack at least 0 | +29.3 / +16.1 / +8.3 ps | +29.7 / +16.7 / +6.7 ps | open | sign-off `slack` |
+| clock slew at TT | at most 60 ps | 28.8 ps | 26.6 ps (`core_clk`), 16.5 ps (`ring_clk`) | open | sign-off `clocks`, `make report-clock` |
+| port registers from the mean arrival | 45.5 ps (`core_clk` in func) | 9.4 ps | 10.7 ps at SS in func | open | `make report-clock`, sign-off `clocks` |
+| `core_clk` skew / insertion at SS | aim 40 ps / 300 ps | 57.6 / 307.8 ps, missed | 45.6 / 307.5 ps, missed (36.4 / 229.7 at TT, 34.4 / 185.2 at FF); sign-off's own skew figure 38.7 ps | same tree as A | `make report-clock CLOCK_STAGE=6_final` |
+| die area | at most 26,500 um² | 26,402 um² | 26,402 um² (162.432 x 162.540 um) | same outline | sign-off `goals` |
+| cell area | goal at most 9,500 um² | 9,648.3 um² | 9,317.8 um² | open | sign-off `goals` |
+| utilization over rows at global placement | 56.0% to 56.5% | 56.46% | 56.46% of 15,283 um² | same rows | `make check-floorplan` |
+| static IR | at most 2% | 1.17% | 1.17% (8.2 mV) | open | sign-off `ir` |
+| power on the workload (TT) | below 1.0's 57.34 mW | 57.34 mW | 57.26 mW, 30.0 mW of it in the twelve SRAMs at 2.5 mW each | open | sign-off `power` |
+| DRC, LVS, routing | clean | clean | DRC 3 of 3, LVS 7 of 7, routing 6 of 6 | open | sign-off `drc`, `lvs`, `routing` |
+| crossings | listed and structured | 9 of 9 | 9 of 9 | open | sign-off `crossings` |
+| SLVT share | at most 35% | 0.52% | 0.56% (361 of 64,007 cells) | open | `make check-cells` |
+| spares | 1.9% to 2.5% of the final cell area, densest over the Gabor array | 2.09% | 2.17% (201.9 of 9,317.8 um²), 213 groups, 149 over the array | open | `make check-cells` |
+| scan chains | 8 chains shift on the final netlist | all pass | 7 of 1,473 to 1,474 flops on `core_clk`, 103 on `ring_clk`, all pass, restitched by leaf | open | `make test-scan` |
+| hold delay cells | at most 3,500 for this release (plan 1,250 to 5,000) | 5,930 | 2,687 | same cells as A | `make report-hold-cells` |
+| repair's view against a fresh session | within 1 ps | +1.3 against -11.6 ps of setup on the tree | within 0.66 ps on the tree, 0.40 ps on the final database | | `make check-view-tree`, `make check-view-final` |
+| cells | plan about 50,000 | 57,525 synthesized | 57,525 synthesized, 64,007 placed, 67,809 with taps | open | sign-off `size` |
 
 ## Using the repository
 
@@ -96,8 +124,9 @@ are estimates.
 | `make test` | the test command: model tests, unit benches, reset check, and `signoff run --only lock,design,bench,mutants,coverage` |
 | `make place` | synthesis through detailed placement into `build/uppingham/` |
 | `make route` | clock tree, test-mode hold repair, global and detailed routing |
-| `make signoff` | both steppings from an empty build folder: A to GDS through its timing ECO, B from A's routed database, the project's own checks on both, and `signoff run --record` for each |
-| `make handoff`, `make handoff-b` | GDS, LEF, Liberty for SS, TT and FF (one corner a session), netlist, SPEF and the SDC of each mode, for A and for B |
+| `make signoff` | both steppings from an empty build folder: A to GDS through its timing ECO, B from A's routed database, the project's own checks on both (each with its failing case), and `signoff run --record` for each |
+| `make handoff`, `make handoff-b` | GDS, LEF, Liberty for SS, TT and FF (one corner a session), netlist, SPEF, the SDC of each mode and the scan chain list, for A and for B |
+| `make check-view-tree`, `make check-view-final` | the repair session's func slack against fresh sessions of one corner each, within 1 ps |
 | `make report-clock CLOCK_STAGE=6_final` | skew and insertion delay at SS, TT and FF against the aims |
 | `make report-hold-cells` | hold cells by the class of the endpoint they pad |
 | `make check-floorplan`, `make check-cells` | utilization and floorplan rules; SLVT share, spare area and spare placement |
