@@ -55,14 +55,16 @@ $(B_OUT)/6_1_eco.odb: $(B_SIG)/a_final eco/stepping_b.py
 	A_FINAL=$(A_FINAL) B_OUT=$(B_OUT) $(PYTHON_DB) eco/stepping_b.py 2>&1 | tee $(B_OUT)/logs/6_1_eco.log
 
 # The router misses corner spacing against the held nets. Its checker therefore looks again at
-# every tile that a changed net crosses, with all nets ordinary, and the nets beside each marker
-# are left open in the next round. The list of open nets lasts until the ECO stage runs again.
+# every tile that a changed or opened net crosses, with all nets ordinary, and the nets beside each
+# marker are left open in the next round. The list of open nets lasts until the ECO stage runs
+# again. Checked around the changed nets alone, B on A 1.1 kept one marker between an opened
+# neighbour and a held net (run r6).
 $(B_OUT)/6_final.odb $(B_OUT)/6_final.def $(B_OUT)/6_final.v &: $(B_OUT)/6_1_eco.odb eco/route_b.py flow/check_route.py
 	touch $(B_OUT)/reports/eco_open.txt
-	for round in 1 2 3; do \
+	for round in 1 2 3 4 5; do \
 	  B_OUT=$(B_OUT) $(PYTHON_DB) eco/route_b.py 2>&1 | tee $(B_OUT)/logs/6_2_route_$$round.log || exit 1; \
 	  $(PYTHON_DB) flow/check_route.py $(B_OUT)/6_final.odb $(B_OUT)/reports/eco_check.rpt \
-	    $(B_OUT)/reports/eco_nets.txt $(B_OUT)/reports/eco_moved.txt 2>&1 | tee $(B_OUT)/logs/6_3_check_$$round.log && exit 0; \
+	    $(B_OUT)/reports/eco_nets.txt $(B_OUT)/reports/eco_open.txt 2>&1 | tee $(B_OUT)/logs/6_3_check_$$round.log && exit 0; \
 	  grep -o 'net:[^ ]*' $(B_OUT)/reports/eco_check.rpt | cut -c5- >> $(B_OUT)/reports/eco_open.txt; \
 	done; \
 	exit 1
