@@ -228,7 +228,8 @@ records named in each row.
        metal-only against A 1.1 alone. The specification and the integration
        notes name the pairs.
      - ``make compare-b`` and ``make compare-b-bad`` in r6
-     - open
+     - base layers equal A 1.1's (0 of 12 layers differ) and compare-b-bad
+       fails as it must; B 1.1 itself is not yet signed off
 
 Checked without a fault
 -----------------------

@@ -220,7 +220,7 @@ release  stepping  run that made the views                         state
 =======  ========  ==============================================  ========================================
 1.1      A         ``make handoff`` on run r6 in                   signed off (SIGNOFF PASS)
                    ``build/uppingham``
-1.1      B         ``make handoff-b`` on B made from r6, in         not yet signed off
+1.1      B         ``make handoff-b`` on B made from r6, in         not signed off (SIGNOFF FAIL in r6 on one routing marker)
                    ``build/uppingham_b``
 1.0      A         ``make handoff`` on run r3                      signed off (SIGNOFF PASS)
 1.0      B         ``make handoff-b`` on B made from r3            signed off (SIGNOFF PASS)

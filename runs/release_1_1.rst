@@ -67,8 +67,44 @@ A's sign-off in r6 passed, in 28 minutes at eight jobs::
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS uppingham: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-B's stages in r6 ended with its ECO route clean after the third round of the
-corner-spacing check. Its sign-off had not ended when this record was written.
+Then ``signoff run --release`` on the same database, with its own output
+folder, passed every release bar. Its ``record`` check compares the run's
+figures with ``runs/signoff.csv`` as r6 wrote it::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS uppingham: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Stepping B was made from A 1.1 in the same run. Its ECO route was clean
+after the third round of the corner-spacing check, its base layers equal
+A 1.1's, and its own checks passed. Its sign-off failed one item::
+
+    FAIL  routing      5 of 6 items passed, 1767 s
+            fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt: _01119_ and net4449 at 58.599 95.641 um
+    SIGNOFF FAIL uppingham_b (not signed off): 28 passed; failed: routing; not applicable: antenna, rebuilt, levels, faults, record
+
+``net4449`` is a neighbour that B's ECO route had opened in its second round,
+after the checker found it beside a changed net. Both nets have the same wires
+as in A, where the router's checker finds no marker at that place, so some
+other shape of B's route changed what the checker sees there. The ECO's
+checker had looked only around the changed nets, so the marker never reached
+the next round. Commit 1b2e970 makes it look around the opened neighbours too,
+in up to five rounds.
+
+Verdicts
+--------
+
+=====================  ========  ===================  ========  ===================================================
+run                    commit    ended (UTC)          minutes   verdict
+=====================  ========  ===================  ========  ===================================================
+r4, A, ``--record``    6e717bf   2026-12-21 16:09     27        SIGNOFF FAIL uppingham: 27 passed; failed: electrical
+r5, A, ``--record``    7dad12e   2026-12-21 16:59     27        SIGNOFF FAIL uppingham: 26 passed; failed: routing, drc
+r6, A, ``--record``    d39904e   2026-12-21 17:58     28        SIGNOFF PASS uppingham: 28 passed
+A, ``--release``       d39904e   2026-12-21 18:33     34        SIGNOFF PASS uppingham: 29 passed
+r6, B, ``--record``    d39904e   2026-12-21 18:54     33        SIGNOFF FAIL uppingham_b: 28 passed; failed: routing
+=====================  ========  ===================  ========  ===================================================
+
+The ``--release`` runs were started by hand with ``--out build/signoff_release/NAME`` on
+r6's databases, once the ``--record`` run of the same configuration had ended.
 
 The detailed router took 72 minutes at eight threads in r4 (peak 21.2 GB).
 r4 took 2 hours 40 minutes from the empty folder to A's verdict, and r6 one
@@ -141,4 +177,5 @@ Open
 - No single run from an empty build folder gave both verdicts. r4 was made
   from empty at 6e717bf, and r6 reran it from the timing ECO at d39904e,
   where every earlier stage has the same inputs.
-- Stepping B 1.1 is not yet signed off.
+- Stepping B 1.1 is not signed off: its rerun with the fix of commit
+  1b2e970 is not recorded here, and B has had no ``--release`` run.

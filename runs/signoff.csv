@@ -17,17 +17,17 @@ uppingham,timed_endpoints,65834
 uppingham,wire_length_um,305455
 uppingham_b,bench_frame_cycles,9216
 uppingham_b,bench_frame_pixels,9216
-uppingham_b,cell_area_um2,9648.34
+uppingham_b,cell_area_um2,9317.84
 uppingham_b,core_area_um2,25704.4
 uppingham_b,die_area_um2,26401.7
 uppingham_b,excepted_endpoints,526
 uppingham_b,exceptions,26
 uppingham_b,frame_cycles_per_pixel,1
-uppingham_b,hold_slack_ns,0.008251
+uppingham_b,hold_slack_ns,0.006761
 uppingham_b,max_delays_ns,10.909
 uppingham_b,period_ns,0.909
-uppingham_b,power_mw,57.344
-uppingham_b,setup_slack_ns,0.007442
+uppingham_b,power_mw,57.2663
+uppingham_b,setup_slack_ns,0.010117
 uppingham_b,synth_cells,57505
 uppingham_b,timed_endpoints,65837
-uppingham_b,wire_length_um,316379
+uppingham_b,wire_length_um,306032

@@ -8,14 +8,48 @@ then runs the detailed router with every other net held as fixed metal, the
 router's checker looks again at the changed nets (``flow/check_route.py``),
 and the GDS is streamed by A's own script.
 
-The run recorded first is B on A's closing run r3, made by ``make -j2 signoff
+The runs recorded first are B on A 1.1 (run r6) and B on A's closing run r3, made by ``make -j2 signoff
 THREADS=8`` from ``build/uppingham/6_final.odb`` into ``build/uppingham_b``.
 The sections after it describe the dry run on ``build/uppingham_r2`` in
 ``build/b_r2`` and the first development on an earlier database of A
 (``build/tail_s3``), where what they taught still holds.
 
-On A's closing run
-------------------
+On A 1.1 (run r6)
+-----------------
+
+Release 1.1 remakes A's base layers, so B 1.1 is made again by ``make eco-b``
+on A 1.1's ``6_final.odb`` in run r6, and is metal-only against A 1.1 alone.
+The spares stand where they stood in 1.0, since placement is unchanged up to
+the clock tree, and the ECO took the same 15 spare cells for the same
+changes and routed 35 nets again with every other net held. The checker
+found corner spacing against held nets in two rounds, and the third round was
+clean::
+
+    eco: 63010 nets held, 0 open beside the ECO's, 35 to route
+    check: 36 tiles around 35 nets, 160 markers, 8 name a changed net, 8 found again
+    eco: 63002 nets held, 8 open beside the ECO's, 35 to route
+    check: 36 tiles around 35 nets, 151 markers, 1 name a changed net, 1 found again
+    eco: 63001 nets held, 9 open beside the ECO's, 35 to route
+    check: 36 tiles around 35 nets, 150 markers, 0 name a changed net, 0 found again
+
+The router moved none of the open neighbours in either round: each new route
+of the changed nets found another path, and the third was clean. Three rounds
+are the stage's limit, so a fourth marker would have failed the stage. The
+comparison of every layer below M1 with A 1.1's GDS found no difference::
+
+    12 layers below M1, 0 with a difference
+
+``make compare-b-bad`` on B 1.1 failed as it must::
+
+    12 layers below M1, 1 with a difference
+
+B's sign-off on A 1.1 then failed one routing marker (corner spacing on M3
+between the opened neighbour ``net4449`` and a held net), which the checker
+had not looked for because it checked only around the changed nets
+(``release_1_1.rst``). The fix checks around the opened neighbours too.
+
+On A's closing run of 1.0
+-------------------------
 
 The ECO took 15 spares and changed 35 nets, with every other net held:
 

@@ -17,7 +17,9 @@ nearest orientation bin, sticky minutiae-FIFO overflow flag in STATUS bit 8).
 restitched by clock leaf, its SRAM clocks balanced and 2,687 hold cells in
 place of 5,930. Stepping B is its metal-only respin. Run r6 signed
 stepping A off: SIGNOFF PASS, 28 checks passing and six not applicable, and
-every check of the project's own passed in the same run. Stepping B 1.1 is built by the same run on A 1.1; its sign-off had not ended at this commit.
+every check of the project's own passed in the same run. `signoff run
+--release` on the same database then passed as well (29 checks, the record
+among them). Stepping B 1.1 is not signed off at this commit. In run r6 its sign-off failed one check, routing, on one M3 corner-spacing marker beside the nets that B's ECO opened. The fix to B's ECO route is commit 1b2e970, and its run had not ended at this commit.
 
 ## Releases
 
@@ -77,7 +79,7 @@ Open:
   miss; r5 and r6 reran from the timing ECO in r4's folder after its two
   fixes. Every stage before the ECO has the same inputs at d39904e as in r4.
   A run from an empty build folder at d39904e has not been made.
-- Stepping B 1.1: built in run r6 from A 1.1, its own checks and sign-off not yet ended at this commit.
+- Stepping B 1.1: SIGNOFF FAIL in r6 on one routing marker (corner spacing on M3 at 58.6, 95.6 um between net4449, a neighbour that B's ECO route had opened, and the held net `_01119_`). Every other check and B's own checks passed, and its base layers equal A 1.1's. The fix (commit 1b2e970) checks corner spacing around the opened neighbours too; its run is not recorded here.
 - Mutants 11 and 22 survive. Each changes behaviour only in a condition that
   monitors bound into the RTL (`make test-probes`) never see in the twelve
   bench runs on either stepping.
@@ -93,29 +95,29 @@ estimates.
 
 | target | specification | 1.0, stepping A (r3) | 1.1, stepping A (r6) | 1.1, stepping B | measured by |
 |---|---|---|---|---|---|
-| throughput, cycles per pixel | at most 1.02 | 1.000 | 1.000 (9,216 cycles per 96x96 frame) | open | sign-off `goals`, bench `test=workload` |
-| bench, twelve runs | all pass | all pass | all pass on RTL and on both netlists | open | sign-off `bench`, `gatesim` |
-| coverage, lines / branches | 90% / 90% | 99.4% / 98.6% | 99.4% / 98.6% | open | sign-off `coverage` |
-| mutants, all / control | 85% / 70% | 93.3% / 100% | 93.3% / 100% (28 of 30, 20 of 20) | open | sign-off `mutants` |
-| func setup, SS / TT / FF | slack at least 0 | +7.5 / +145.4 / +207.4 ps | +10.2 / +137.2 / +201.9 ps | open | sign-off `slack` |
-| func hold, SS / TT / FF | slack at least 0 | +33.8 / +20.1 / +8.3 ps | +29.7 / +16.7 / +6.7 ps | open | sign-off `slack` |
-| capture and shift hold, SS / TT / FF | slack at least 0 | +29.3 / +16.1 / +8.3 ps | +29.7 / +16.7 / +6.7 ps | open | sign-off `slack` |
-| clock slew at TT | at most 60 ps | 28.8 ps | 26.6 ps (`core_clk`), 16.5 ps (`ring_clk`) | open | sign-off `clocks`, `make report-clock` |
-| port registers from the mean arrival | 45.5 ps (`core_clk` in func) | 9.4 ps | 10.7 ps at SS in func | open | `make report-clock`, sign-off `clocks` |
+| throughput, cycles per pixel | at most 1.02 | 1.000 | 1.000 (9,216 cycles per 96x96 frame) | 1.000 | sign-off `goals`, bench `test=workload` |
+| bench, twelve runs | all pass | all pass | all pass on RTL and on both netlists | all pass on B's RTL and both netlists | sign-off `bench`, `gatesim` |
+| coverage, lines / branches | 90% / 90% | 99.4% / 98.6% | 99.4% / 98.6% | 99.2% / 98.5% on B's RTL | sign-off `coverage` |
+| mutants, all / control | 85% / 70% | 93.3% / 100% | 93.3% / 100% (28 of 30, 20 of 20) | 93.3% / 100% | sign-off `mutants` |
+| func setup, SS / TT / FF | slack at least 0 | +7.5 / +145.4 / +207.4 ps | +10.2 / +137.2 / +201.9 ps | +10.1 / +138.6 / +201.5 ps | sign-off `slack` |
+| func hold, SS / TT / FF | slack at least 0 | +33.8 / +20.1 / +8.3 ps | +29.7 / +16.7 / +6.7 ps | +29.8 / +16.7 / +6.8 ps | sign-off `slack` |
+| capture and shift hold, SS / TT / FF | slack at least 0 | +29.3 / +16.1 / +8.3 ps | +29.7 / +16.7 / +6.7 ps | +29.8 / +16.7 / +6.8 ps | sign-off `slack` |
+| clock slew at TT | at most 60 ps | 28.8 ps | 26.6 ps (`core_clk`), 16.5 ps (`ring_clk`) | 26.6 ps | sign-off `clocks`, `make report-clock` |
+| port registers from the mean arrival | 45.5 ps (`core_clk` in func) | 9.4 ps | 10.7 ps at SS in func | as A | `make report-clock`, sign-off `clocks` |
 | `core_clk` skew / insertion at SS | aim 40 ps / 300 ps | 57.6 / 307.8 ps, missed | 45.6 / 307.5 ps, missed (36.4 / 229.7 at TT, 34.4 / 185.2 at FF); sign-off's own skew figure 38.7 ps | same tree as A | `make report-clock CLOCK_STAGE=6_final` |
 | die area | at most 26,500 um² | 26,402 um² | 26,402 um² (162.432 x 162.540 um) | same outline | sign-off `goals` |
-| cell area | goal at most 9,500 um² | 9,648.3 um² | 9,317.8 um² | open | sign-off `goals` |
+| cell area | goal at most 9,500 um² | 9,648.3 um² | 9,317.8 um² | 9,317.8 um² | sign-off `goals` |
 | utilization over rows at global placement | 56.0% to 56.5% | 56.46% | 56.46% of 15,283 um² | same rows | `make check-floorplan` |
-| static IR | at most 2% | 1.17% | 1.17% (8.2 mV) | open | sign-off `ir` |
-| power on the workload (TT) | below 1.0's 57.34 mW | 57.34 mW | 57.26 mW, 30.0 mW of it in the twelve SRAMs at 2.5 mW each | open | sign-off `power` |
-| DRC, LVS, routing | clean | clean | DRC 3 of 3, LVS 7 of 7, routing 6 of 6 | open | sign-off `drc`, `lvs`, `routing` |
-| crossings | listed and structured | 9 of 9 | 9 of 9 | open | sign-off `crossings` |
-| SLVT share | at most 35% | 0.52% | 0.56% (361 of 64,007 cells) | open | `make check-cells` |
-| spares | 1.9% to 2.5% of the final cell area, densest over the Gabor array | 2.09% | 2.17% (201.9 of 9,317.8 um²), 213 groups, 149 over the array | open | `make check-cells` |
-| scan chains | 8 chains shift on the final netlist | all pass | 7 of 1,473 to 1,474 flops on `core_clk`, 103 on `ring_clk`, all pass, restitched by leaf | open | `make test-scan` |
+| static IR | at most 2% | 1.17% | 1.17% (8.2 mV) | 1.17% | sign-off `ir` |
+| power on the workload (TT) | below 1.0's 57.34 mW | 57.34 mW | 57.26 mW, 30.0 mW of it in the twelve SRAMs at 2.5 mW each | 57.27 mW | sign-off `power` |
+| DRC, LVS, routing | clean | clean | DRC 3 of 3, LVS 7 of 7, routing 6 of 6 | DRC 3 of 3, LVS 7 of 7; routing failed in r6 on one M3 corner-spacing marker | sign-off `drc`, `lvs`, `routing` |
+| crossings | listed and structured | 9 of 9 | 9 of 9 | 9 of 9 | sign-off `crossings` |
+| SLVT share | at most 35% | 0.52% | 0.56% (361 of 64,007 cells) | 0.56% | `make check-cells` |
+| spares | 1.9% to 2.5% of the final cell area, densest over the Gabor array | 2.09% | 2.17% (201.9 of 9,317.8 um²), 213 groups, 149 over the array | 15 of the spare cells used (9 rounding, 4 overflow flag, 2 STATUS bit 8) | `make check-cells` |
+| scan chains | 8 chains shift on the final netlist | all pass | 7 of 1,473 to 1,474 flops on `core_clk`, 103 on `ring_clk`, all pass, restitched by leaf | all pass, the flag's spare flop on its chain | `make test-scan` |
 | hold delay cells | at most 3,500 for this release (plan 1,250 to 5,000) | 5,930 | 2,687 | same cells as A | `make report-hold-cells` |
 | repair's view against a fresh session | within 1 ps | +1.3 against -11.6 ps of setup on the tree | within 0.66 ps on the tree, 0.40 ps on the final database | | `make check-view-tree`, `make check-view-final` |
-| cells | plan about 50,000 | 57,525 synthesized | 57,525 synthesized, 64,007 placed, 67,809 with taps | open | sign-off `size` |
+| cells | plan about 50,000 | 57,525 synthesized | 57,525 synthesized, 64,007 placed, 67,809 with taps | 57,505 synthesized, 64,007 placed | sign-off `size` |
 
 ## Using the repository
 
