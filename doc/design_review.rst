@@ -229,7 +229,7 @@ records named in each row.
        notes name the pairs.
      - ``make compare-b`` and ``make compare-b-bad`` in r6
      - base layers equal A 1.1's (0 of 12 layers differ) and compare-b-bad
-       fails as it must; B 1.1 itself is not yet signed off
+       fails as it must; B 1.1 signed off in r7
 
 Checked without a fault
 -----------------------

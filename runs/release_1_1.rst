@@ -90,6 +90,26 @@ checker had looked only around the changed nets, so the marker never reached
 the next round. Commit 1b2e970 makes it look around the opened neighbours too,
 in up to five rounds.
 
+Run r7 was ``make -j2 signoff THREADS=8`` at commit 1b2e970 in the same
+folder. A's stages were all current, and its own checks and sign-off ran
+again. B's ECO route ran again from its first round, and the checker, now
+around the opened nets as well, caught the marker in the second round::
+
+    check: 36 tiles around 35 nets, 160 markers, 8 name a changed net, 8 found again
+    check: 40 tiles around 43 nets, 180 markers, 2 name a changed net, 2 found again
+    check: Corner Spacing on M3: net:_01119_ net:net4449 at 58.599 95.641 um
+    check: 40 tiles around 45 nets, 178 markers, 0 name a changed net, 0 found again
+
+A's sign-off in r7 passed again (28 checks). B's sign-off on r7's database
+was started by hand with ``--record`` and its own output folder as soon as
+B's GDS existed, and the make run was stopped before its own B sign-off, so
+that the verdict came within the session. It ended::
+
+    SIGNOFF PASS uppingham_b: 29 passed
+
+B 1.1 is signed off on r7's database. B has had no ``--release`` run.
+
+
 Verdicts
 --------
 
@@ -101,6 +121,8 @@ r5, A, ``--record``    7dad12e   2026-12-21 16:59     27        SIGNOFF FAIL upp
 r6, A, ``--record``    d39904e   2026-12-21 17:58     28        SIGNOFF PASS uppingham: 28 passed
 A, ``--release``       d39904e   2026-12-21 18:33     34        SIGNOFF PASS uppingham: 29 passed
 r6, B, ``--record``    d39904e   2026-12-21 18:54     33        SIGNOFF FAIL uppingham_b: 28 passed; failed: routing
+r7, A, ``--record``    1b2e970   2026-12-21 19:34     32        SIGNOFF PASS uppingham: 28 passed
+r7, B, ``--record``    1b2e970   2026-12-21 20:12     28        SIGNOFF PASS uppingham_b: 29 passed
 =====================  ========  ===================  ========  ===================================================
 
 The ``--release`` runs were started by hand with ``--out build/signoff_release/NAME`` on
@@ -177,5 +199,5 @@ Open
 - No single run from an empty build folder gave both verdicts. r4 was made
   from empty at 6e717bf, and r6 reran it from the timing ECO at d39904e,
   where every earlier stage has the same inputs.
-- Stepping B 1.1 is not signed off: its rerun with the fix of commit
-  1b2e970 is not recorded here, and B has had no ``--release`` run.
+- B has had no ``--release`` run, and its hand-off views of 1.1 were not
+  made in this session.

@@ -29,6 +29,7 @@ same, global route                         global route    -8.7      -50.3      
 same, detailed route, ECO and fill (j)     final           +10.2     0          +6.7 (f)    0          0      9,317
 r5: ECO repairs slew at FF (k)             final           +10.2     0          +6.7 (f)    0          1 (k)  9,318
 r6: ECO checks corner spacing (k)          final           +10.2     0          +6.7 (f)    0          0      9,318
+r7: B's ECO checks opened nets too (k)     final           +10.2     0          +6.7 (f)    0          0      9,318
 =========================================  ==============  ========  =========  ==========  =========  =====  ==========
 
 (a) Signal nets only, before the clock tree.
@@ -68,7 +69,9 @@ r6: ECO checks corner spacing (k)          final           +10.2     0          
 
 (k) Runs r5 and r6 reran r4's folder from the timing ECO, at commits 7dad12e
     and d39904e (``release_1_1.rst``). r5 left one M3 corner-spacing marker
-    that the held-net route could not see. r6 is release 1.1's run.
+    that the held-net route could not see. r6 signed A off, and r7 (commit
+    1b2e970) remade B after B's sign-off in r6 had failed on one marker of
+    the same kind.
 
 The run with the gap between stacked macros routed clean in 93 minutes at eight
 threads. It was not taken further, because the first sign-off on the earlier

@@ -46,7 +46,16 @@ comparison of every layer below M1 with A 1.1's GDS found no difference::
 B's sign-off on A 1.1 then failed one routing marker (corner spacing on M3
 between the opened neighbour ``net4449`` and a held net), which the checker
 had not looked for because it checked only around the changed nets
-(``release_1_1.rst``). The fix checks around the opened neighbours too.
+(``release_1_1.rst``). The fix checks around the opened neighbours too. In
+run r7 it caught that marker in the second round, and the third round was
+clean::
+
+    check: 36 tiles around 35 nets, 160 markers, 8 name a changed net, 8 found again
+    check: 40 tiles around 43 nets, 180 markers, 2 name a changed net, 2 found again
+    check: 40 tiles around 45 nets, 178 markers, 0 name a changed net, 0 found again
+
+The base layers of r7's B equal A 1.1's (12 layers, 0 with a difference), and
+B's own checks passed again in r7.
 
 On A's closing run of 1.0
 -------------------------

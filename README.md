@@ -19,14 +19,14 @@ place of 5,930. Stepping B is its metal-only respin. Run r6 signed
 stepping A off: SIGNOFF PASS, 28 checks passing and six not applicable, and
 every check of the project's own passed in the same run. `signoff run
 --release` on the same database then passed as well (29 checks, the record
-among them). Stepping B 1.1 is not signed off at this commit. In run r6 its sign-off failed one check, routing, on one M3 corner-spacing marker beside the nets that B's ECO opened. The fix to B's ECO route is commit 1b2e970, and its run had not ended at this commit.
+among them). In run r6 stepping B's sign-off failed one routing marker beside the nets that its ECO route had opened. With that fixed (commit 1b2e970), run r7 signed off stepping A again and made B anew, and B's sign-off on r7's database gave SIGNOFF PASS (29 checks) with B's own checks passing. B has had no `--release` run, and its hand-off views of 1.1 were not made in this session.
 
 ## Releases
 
 | release | design and flow | run | what changed | figures that moved (stepping A) | how to rebuild |
 |---|---|---|---|---|---|
 | 1.0 | commit 1776623 | r3, `make -j2 signoff THREADS=8` at commit 90f451d, whose stages are those of 1776623 | first release of both steppings | HB cells 5,930; cell area 9,648.3 um²; power 57.34 mW; skew 57.6 ps and insertion 307.8 ps at SS; func setup at SS +7.5 ps, hold at FF +8.3 ps | `git checkout 1776623`, empty `build/`, `make -j2 signoff THREADS=8` |
-| 1.1 | commit d39904e | r6: `make -j2 signoff THREADS=8` at d39904e in the folder of r4 (the same command from an empty build folder at 6e717bf), rerun from the timing ECO, whose two fixes r4 and r5 called for | scan chains restitched by clock leaf in the tree stage; SRAM clock buffers hung where each pin arrives nearest the registers' mean; every repair stage reads its parasitics before its constraints; the timing ECO repairs slew on the extracted wires and checks corner spacing around the nets it routes | HB cells 5,930 to 2,687; cell area 9,648.3 to 9,317.8 um²; power 57.34 to 57.26 mW; `core_clk` skew at SS 57.6 to 45.6 ps, insertion 307.8 to 307.5 ps; func setup at SS +7.5 to +10.2 ps, hold at FF +8.3 to +6.7 ps | `git checkout d39904e` (or a later commit of this release), empty `build/`, `make -j2 signoff THREADS=8` |
+| 1.1 | commit 1b2e970 | r6 and r7: `make -j2 signoff THREADS=8` at d39904e and at 1b2e970 in the folder of r4 (the same command from an empty build folder at 6e717bf), rerun from the timing ECO and from B's ECO route after the fixes that r4, r5 and r6 called for | scan chains restitched by clock leaf in the tree stage; SRAM clock buffers hung where each pin arrives nearest the registers' mean; every repair stage reads its parasitics before its constraints; the timing ECO repairs slew on the extracted wires and checks corner spacing around the nets it routes | HB cells 5,930 to 2,687; cell area 9,648.3 to 9,317.8 um²; power 57.34 to 57.26 mW; `core_clk` skew at SS 57.6 to 45.6 ps, insertion 307.8 to 307.5 ps; func setup at SS +7.5 to +10.2 ps, hold at FF +8.3 to +6.7 ps | `git checkout 1b2e970` (or a later commit of this release), empty `build/`, `make -j2 signoff THREADS=8` |
 
 A 1.1 is a new base-layer revision of A: the restitched chains and the
 removed hold cells move cells on every layer, so A 1.1 and A 1.0 share no
@@ -34,7 +34,7 @@ mask. B 1.1 is the metal-only respin of A 1.1 and is metal-only against A 1.1
 alone, as B 1.0 is against A 1.0. The scan chains of the two releases have
 the same ports, flops, lengths and end flops, but a different order inside,
 so a test program written for 1.0's chains does not fit 1.1. Both orders are
-listed flop by flop in `doc/scan_chains/`. Commits after d39904e in release
+listed flop by flop in `doc/scan_chains/`. Commits after 1b2e970 in release
 1.1 change documents and records only. Rebuilding 1.0 at its commit judges
 it against the specification's limits of its time: today's limits add the
 cell-area goal, which 1.0 misses (9,648.3 against 9,500 um²).
@@ -79,7 +79,7 @@ Open:
   miss; r5 and r6 reran from the timing ECO in r4's folder after its two
   fixes. Every stage before the ECO has the same inputs at d39904e as in r4.
   A run from an empty build folder at d39904e has not been made.
-- Stepping B 1.1: SIGNOFF FAIL in r6 on one routing marker (corner spacing on M3 at 58.6, 95.6 um between net4449, a neighbour that B's ECO route had opened, and the held net `_01119_`). Every other check and B's own checks passed, and its base layers equal A 1.1's. The fix (commit 1b2e970) checks corner spacing around the opened neighbours too; its run is not recorded here.
+- `signoff run --release` has passed on stepping A only. B's `--release` run and B's hand-off views of 1.1 (`make handoff-b`) were not made. B's sign-off in r7 was started by hand on r7's database, not by the make run.
 - Mutants 11 and 22 survive. Each changes behaviour only in a condition that
   monitors bound into the RTL (`make test-probes`) never see in the twelve
   bench runs on either stepping.
@@ -110,7 +110,7 @@ estimates.
 | utilization over rows at global placement | 56.0% to 56.5% | 56.46% | 56.46% of 15,283 um² | same rows | `make check-floorplan` |
 | static IR | at most 2% | 1.17% | 1.17% (8.2 mV) | 1.17% | sign-off `ir` |
 | power on the workload (TT) | below 1.0's 57.34 mW | 57.34 mW | 57.26 mW, 30.0 mW of it in the twelve SRAMs at 2.5 mW each | 57.27 mW | sign-off `power` |
-| DRC, LVS, routing | clean | clean | DRC 3 of 3, LVS 7 of 7, routing 6 of 6 | DRC 3 of 3, LVS 7 of 7; routing failed in r6 on one M3 corner-spacing marker | sign-off `drc`, `lvs`, `routing` |
+| DRC, LVS, routing | clean | clean | DRC 3 of 3, LVS 7 of 7, routing 6 of 6 | DRC 3 of 3, LVS 7 of 7, routing 6 of 6 (r7); no shape below M1 differs from A 1.1 | sign-off `drc`, `lvs`, `routing` |
 | crossings | listed and structured | 9 of 9 | 9 of 9 | 9 of 9 | sign-off `crossings` |
 | SLVT share | at most 35% | 0.52% | 0.56% (361 of 64,007 cells) | 0.56% | `make check-cells` |
 | spares | 1.9% to 2.5% of the final cell area, densest over the Gabor array | 2.09% | 2.17% (201.9 of 9,317.8 um²), 213 groups, 149 over the array | 15 of the spare cells used (9 rounding, 4 overflow flag, 2 STATUS bit 8) | `make check-cells` |
