@@ -74,11 +74,12 @@ Open:
   registers alone spread over 41.8 ps, and three attempts on the tree (SLVT
   buffers, wires estimated on M4, larger buffers) each raised the skew
   (`runs/clock_aims.rst`).
-- Run r6 is not the single clean run from an empty build folder. Run r4 was
-  (`make -j2 signoff` at 6e717bf), and failed A's sign-off on one slew
-  miss; r5 and r6 reran from the timing ECO in r4's folder after its two
-  fixes. Every stage before the ECO has the same inputs at d39904e as in r4.
-  A run from an empty build folder at d39904e has not been made.
+- No single run from an empty build folder gave both verdicts. Run r4 was
+  made from empty (`make -j2 signoff` at 6e717bf) and failed A's sign-off on
+  one slew miss. r5, r6 and r7 reran its folder from the timing ECO after
+  the fixes that each run called for, and every stage before the ECO has the
+  same inputs at 1b2e970 as in r4. A run from an empty build folder at
+  1b2e970 has not been made.
 - `signoff run --release` has passed on stepping A only. B's `--release` run and B's hand-off views of 1.1 (`make handoff-b`) were not made. B's sign-off in r7 was started by hand on r7's database, not by the make run.
 - Mutants 11 and 22 survive. Each changes behaviour only in a condition that
   monitors bound into the RTL (`make test-probes`) never see in the twelve
