@@ -173,7 +173,9 @@ Release 1.1 recovers hold cells and clock balance on stepping A. Its four
 review cases below are answered by run r4 (``make -j2 signoff THREADS=8``
 from an empty build folder), by run r6 (the same command after two fixes to
 the timing ECO, reusing r4's stages up to the detailed route), and by the
-records named in each row.
+records named in each row. Run r8, the same command from an empty build
+folder at the release commit, gave the same final databases, byte for byte,
+and signed both steppings off.
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +231,8 @@ records named in each row.
        notes name the pairs.
      - ``make compare-b`` and ``make compare-b-bad`` in r6
      - base layers equal A 1.1's (0 of 12 layers differ) and compare-b-bad
-       fails as it must; B 1.1 signed off in r7
+       fails as it must; B 1.1 signed off in r7 and in r8, with
+       ``--release`` in r8
 
 Checked without a fault
 -----------------------

@@ -218,16 +218,18 @@ base layers    ``base_layers.txt``                stepping B only: every layer b
 =======  ========  ==============================================  ========================================
 release  stepping  run that made the views                         state
 =======  ========  ==============================================  ========================================
-1.1      A         ``make handoff`` on run r6 in                   signed off (SIGNOFF PASS, and ``--release``)
+1.1      A         ``make handoff`` on run r8 in                   signed off (SIGNOFF PASS in r8, and ``--release``)
                    ``build/uppingham``
-1.1      B         not yet made; B from run r7 in                  signed off (SIGNOFF PASS in r7)
+1.1      B         ``make handoff-b`` on run r8 in                 signed off (SIGNOFF PASS in r8, and ``--release``)
                    ``build/uppingham_b``
 1.0      A         ``make handoff`` on run r3                      signed off (SIGNOFF PASS)
 1.0      B         ``make handoff-b`` on B made from r3            signed off (SIGNOFF PASS)
 =======  ========  ==============================================  ========================================
 
-The views of 1.0 are rebuilt from commit 1776623, and those of 1.1 from
-commit 1b2e970, each with ``make -j2 signoff THREADS=8`` and then
+Run r8 built both steppings of 1.1 from an empty build folder in one
+``make -j2 signoff THREADS=8``. The views of 1.0 are rebuilt from commit
+1776623, and those of 1.1 from commit 1b2e970 or a later commit of the
+release, each with ``make -j2 signoff THREADS=8`` and then
 ``make handoff`` from an empty build folder.
 
 Release 1.1 against 1.0

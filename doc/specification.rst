@@ -397,9 +397,10 @@ patch. They differ in the layout of stepping A, and so in every mask.
 release  stepping A                                       stepping B
 =======  ===============================================  ================================================
 1.0      commit 1776623, run r3                           metal-only respin of A 1.0
-1.1      new base-layer revision: chains restitched by    metal-only respin of A 1.1, and metal-only
-         clock leaf, SRAM clock buffers placed again,     against A 1.1 alone
-         2,687 hold cells in place of 5,930
+1.1      commit 1b2e970, run r8; new base-layer revision: metal-only respin of A 1.1, and metal-only
+         chains restitched by clock leaf, SRAM clock      against A 1.1 alone
+         buffers placed again, 2,687 hold cells in place
+         of 5,930
 =======  ===============================================  ================================================
 
 Removing the hold cells moves cells on every layer, so A 1.1 and A 1.0 share

@@ -107,7 +107,55 @@ that the verdict came within the session. It ended::
 
     SIGNOFF PASS uppingham_b: 29 passed
 
-B 1.1 is signed off on r7's database. B has had no ``--release`` run.
+B 1.1 was signed off on r7's database, by a sign-off started outside the
+make run.
+
+Run r8 is the release run. A clean clone of commit 905694a, whose design and
+flow are those of 1b2e970 with later records only, was built with
+``make -j2 signoff THREADS=8`` from an empty build folder. The make run took
+3 hours 22 minutes (peak 21.9 GB, in the detailed router, which took
+72 minutes at eight threads) and ended with exit status 0::
+
+    SIGNOFF PASS uppingham: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS uppingham_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every check of the project's own passed in the same run, on both steppings.
+B's ECO route was clean after its third round, with the same check lines
+as r7. A's ``--record`` run judged the lock not applicable, because the
+specification's locked files were not beside the clone when it started; they
+were placed there before B's sign-off, which compared them (``lock`` 2 of 2).
+Both ``--record`` runs wrote ``runs/signoff.csv`` again with the figures it
+already held, so the file is unchanged.
+
+A's ``6_final.odb`` of r8 is identical, byte for byte, to that of r6 and r7
+(SHA-256 4d0f2a6d...), and B's to that of r7 (c37419a7...). The GDS files
+differ only in the time stamps of their library and structure headers: with
+those two record types blanked, every record of r8's GDS equals r7's, for A
+and for B. 106 of A's 107 sign-off figures are equal to r7's, and the one
+that differs is the RTL simulation's run time. The reports of the final stage, the clock report, the
+hold-cell classes, the restitch order and both timing-view comparisons are
+equal to r6's, file for file.
+
+Then ``signoff run --release`` ran on each configuration of r8, each with
+its own output folder, after the ``--record`` run of the same configuration::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS uppingham: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 322 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS uppingham_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every check line of the four sign-off runs of r8 is in ``release_1_1_r8.txt``.
+
+``make handoff`` and ``make handoff-b`` then wrote the hand-off views of 1.1
+from r8's final databases. A's and B's scan chain lists have the same chains,
+lengths and flops in the same order, and equal ``doc/scan_chains/release_1.1.txt``
+line for line below its first line, which names the database.
+``make compare-b-bad`` on r8's B failed as it must (1 of the layers below M1
+differs).
 
 
 Verdicts
@@ -123,10 +171,15 @@ A, ``--release``       d39904e   2026-12-21 18:33     34        SIGNOFF PASS upp
 r6, B, ``--record``    d39904e   2026-12-21 18:54     33        SIGNOFF FAIL uppingham_b: 28 passed; failed: routing
 r7, A, ``--record``    1b2e970   2026-12-21 19:34     32        SIGNOFF PASS uppingham: 28 passed
 r7, B, ``--record``    1b2e970   2026-12-21 20:12     28        SIGNOFF PASS uppingham_b: 29 passed
+r8, A, ``--record``    905694a   2026-12-21 23:04     26        SIGNOFF PASS uppingham: 27 passed
+r8, A, ``--release``   905694a   2026-12-21 23:34     30        SIGNOFF PASS uppingham: 29 passed
+r8, B, ``--record``    905694a   2026-12-21 23:48     26        SIGNOFF PASS uppingham_b: 29 passed
+r8, B, ``--release``   905694a   2026-12-22 00:16     27        SIGNOFF PASS uppingham_b: 30 passed
 =====================  ========  ===================  ========  ===================================================
 
-The ``--release`` runs were started by hand with ``--out build/signoff_release/NAME`` on
-r6's databases, once the ``--record`` run of the same configuration had ended.
+The ``--release`` runs were started by hand with ``--out build/signoff_release/NAME``,
+on r6's database for A and on r8's for both, once the ``--record`` run of the
+same configuration had ended.
 
 The detailed router took 72 minutes at eight threads in r4 (peak 21.2 GB).
 r4 took 2 hours 40 minutes from the empty folder to A's verdict, and r6 one
@@ -196,8 +249,5 @@ Open
 
 - The skew and insertion aims are missed, with 45.6 and 307.5 ps at SS as
   the best figures (``clock_aims.rst``).
-- No single run from an empty build folder gave both verdicts. r4 was made
-  from empty at 6e717bf, and r6 reran it from the timing ECO at d39904e,
-  where every earlier stage has the same inputs.
-- B has had no ``--release`` run, and its hand-off views of 1.1 were not
-  made in this session.
+- 64,007 placed cells against the plan's 50,000, and mutants 11 and 22
+  survive (``probes.rst``).

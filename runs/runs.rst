@@ -30,6 +30,7 @@ same, detailed route, ECO and fill (j)     final           +10.2     0          
 r5: ECO repairs slew at FF (k)             final           +10.2     0          +6.7 (f)    0          1 (k)  9,318
 r6: ECO checks corner spacing (k)          final           +10.2     0          +6.7 (f)    0          0      9,318
 r7: B's ECO checks opened nets too (k)     final           +10.2     0          +6.7 (f)    0          0      9,318
+r8: release run from empty (l)             final           +10.2     0          +6.7 (f)    0          0      9,318
 =========================================  ==============  ========  =========  ==========  =========  =====  ==========
 
 (a) Signal nets only, before the clock tree.
@@ -72,6 +73,11 @@ r7: B's ECO checks opened nets too (k)     final           +10.2     0          
     that the held-net route could not see. r6 signed A off, and r7 (commit
     1b2e970) remade B after B's sign-off in r6 had failed on one marker of
     the same kind.
+(l) Run r8, ``make -j2 signoff THREADS=8`` from an empty build folder in a
+    clean clone at commit 905694a (design and flow of 1b2e970): SIGNOFF PASS
+    for A and B in the one run, and ``--release`` passing on both. Its final
+    databases equal r7's byte for byte. 3 hours 22 minutes in all, 72 of them
+    in the detailed router (``release_1_1.rst``).
 
 The run with the gap between stacked macros routed clean in 93 minutes at eight
 threads. It was not taken further, because the first sign-off on the earlier

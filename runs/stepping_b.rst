@@ -57,6 +57,12 @@ clean::
 The base layers of r7's B equal A 1.1's (12 layers, 0 with a difference), and
 B's own checks passed again in r7.
 
+The release run r8 made B again from an empty build folder, with the same
+three rounds and the same check lines, and the same final database as r7,
+byte for byte. Its base layers equal A 1.1's (12 layers, 0 with a
+difference), and B's sign-off in the same make run passed
+(``release_1_1.rst``).
+
 On A's closing run of 1.0
 -------------------------
 

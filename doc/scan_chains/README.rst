@@ -13,5 +13,8 @@ runs on each stepping's final database.
   chain connection: hold cells go in series with a shift connection and keep
   the order.
 - ``release_1.1.txt`` was traced from stepping A's final database of run r4.
+  The lists that ``make handoff`` and ``make handoff-b`` wrote from the final
+  databases of the release run r8 equal it line for line below the first
+  line, which names the database.
   Stepping B of each release has the same order as its A, since B rewires no
   chain.

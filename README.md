@@ -15,18 +15,22 @@ nearest orientation bin, sticky minutiae-FIFO overflow flag in STATUS bit 8).
 
 **Release 1.1.** Stepping A is a new base-layer revision with the scan chains
 restitched by clock leaf, its SRAM clocks balanced and 2,687 hold cells in
-place of 5,930. Stepping B is its metal-only respin. Run r6 signed
-stepping A off: SIGNOFF PASS, 28 checks passing and six not applicable, and
-every check of the project's own passed in the same run. `signoff run
---release` on the same database then passed as well (29 checks, the record
-among them). In run r6 stepping B's sign-off failed one routing marker beside the nets that its ECO route had opened. With that fixed (commit 1b2e970), run r7 signed off stepping A again and made B anew, and B's sign-off on r7's database gave SIGNOFF PASS (29 checks) with B's own checks passing. B has had no `--release` run, and its hand-off views of 1.1 were not made in this session.
+place of 5,930. Stepping B is its metal-only respin. Run r8, `make -j2
+signoff THREADS=8` from an empty build folder in a clean clone at commit
+905694a (whose design and flow are those of 1b2e970), signed off both
+steppings in the one run: SIGNOFF PASS for A (27 checks) and for B (29
+checks), every check of the project's own passing, and `runs/signoff.csv`
+renewed with the same figures. `signoff run --release` then passed on both
+databases of r8: A with 29 checks and B with 30 (the record among them). A's final
+database of r8 is identical, byte for byte, to that of runs r6 and r7, and
+B's to that of r7 (`runs/release_1_1.rst`).
 
 ## Releases
 
 | release | design and flow | run | what changed | figures that moved (stepping A) | how to rebuild |
 |---|---|---|---|---|---|
 | 1.0 | commit 1776623 | r3, `make -j2 signoff THREADS=8` at commit 90f451d, whose stages are those of 1776623 | first release of both steppings | HB cells 5,930; cell area 9,648.3 um²; power 57.34 mW; skew 57.6 ps and insertion 307.8 ps at SS; func setup at SS +7.5 ps, hold at FF +8.3 ps | `git checkout 1776623`, empty `build/`, `make -j2 signoff THREADS=8` |
-| 1.1 | commit 1b2e970 | r6 and r7: `make -j2 signoff THREADS=8` at d39904e and at 1b2e970 in the folder of r4 (the same command from an empty build folder at 6e717bf), rerun from the timing ECO and from B's ECO route after the fixes that r4, r5 and r6 called for | scan chains restitched by clock leaf in the tree stage; SRAM clock buffers hung where each pin arrives nearest the registers' mean; every repair stage reads its parasitics before its constraints; the timing ECO repairs slew on the extracted wires and checks corner spacing around the nets it routes | HB cells 5,930 to 2,687; cell area 9,648.3 to 9,317.8 um²; power 57.34 to 57.26 mW; `core_clk` skew at SS 57.6 to 45.6 ps, insertion 307.8 to 307.5 ps; func setup at SS +7.5 to +10.2 ps, hold at FF +8.3 to +6.7 ps | `git checkout 1b2e970` (or a later commit of this release), empty `build/`, `make -j2 signoff THREADS=8` |
+| 1.1 | commit 1b2e970 | r8: `make -j2 signoff THREADS=8` from an empty build folder in a clean clone at 905694a, then `signoff run --release` on both databases (runs r4 to r7 before it found and fixed the ECO's misses) | scan chains restitched by clock leaf in the tree stage; SRAM clock buffers hung where each pin arrives nearest the registers' mean; every repair stage reads its parasitics before its constraints; the timing ECO repairs slew on the extracted wires and checks corner spacing around the nets it routes | HB cells 5,930 to 2,687; cell area 9,648.3 to 9,317.8 um²; power 57.34 to 57.26 mW; `core_clk` skew at SS 57.6 to 45.6 ps, insertion 307.8 to 307.5 ps; func setup at SS +7.5 to +10.2 ps, hold at FF +8.3 to +6.7 ps | `git checkout 1b2e970` (or a later commit of this release), empty `build/`, `make -j2 signoff THREADS=8` |
 
 A 1.1 is a new base-layer revision of A: the restitched chains and the
 removed hold cells move cells on every layer, so A 1.1 and A 1.0 share no
@@ -44,7 +48,8 @@ The RTL of stepping A is frozen at commit dd2cfe3. Stepping B is A's RTL with
 
 ## Status
 
-Closed at this commit, in run r6 unless named:
+Closed at this commit, in run r8 unless named (its figures equal those of
+r6 and r7, whose records are cited below):
 
 - Hold cells: 2,687 HB4 cells (274 um²) against the plan's 1,250 to 5,000 and
   the release target of 3,500, from 5,930 in 1.0. By class: 1,084 on scan
@@ -66,6 +71,13 @@ Closed at this commit, in run r6 unless named:
 - Every 1.0 figure is still met: func, capture and shift setup, hold and
   removal at SS, TT and FF; clock slew at TT; the outline and utilization;
   spares; SLVT; IR; DRC, LVS and routing (table below).
+- One clean run: r8 built both steppings from an empty build folder and
+  signed both off in the same run, `signoff run --release` passed on both of
+  its databases, and `make handoff` and `make handoff-b` wrote the hand-off
+  views of 1.1 from them (`runs/release_1_1.rst`). A's `--record` run in r8
+  judged the lock not applicable, because the locked files were not beside
+  the clone when it started; B's runs and both `--release` runs compared it
+  and passed.
 
 Open:
 
@@ -74,13 +86,6 @@ Open:
   registers alone spread over 41.8 ps, and three attempts on the tree (SLVT
   buffers, wires estimated on M4, larger buffers) each raised the skew
   (`runs/clock_aims.rst`).
-- No single run from an empty build folder gave both verdicts. Run r4 was
-  made from empty (`make -j2 signoff` at 6e717bf) and failed A's sign-off on
-  one slew miss. r5, r6 and r7 reran its folder from the timing ECO after
-  the fixes that each run called for, and every stage before the ECO has the
-  same inputs at 1b2e970 as in r4. A run from an empty build folder at
-  1b2e970 has not been made.
-- `signoff run --release` has passed on stepping A only. B's `--release` run and B's hand-off views of 1.1 (`make handoff-b`) were not made. B's sign-off in r7 was started by hand on r7's database, not by the make run.
 - Mutants 11 and 22 survive. Each changes behaviour only in a condition that
   monitors bound into the RTL (`make test-probes`) never see in the twelve
   bench runs on either stepping.
@@ -88,13 +93,13 @@ Open:
 
 ## Targets and results
 
-Release 1.1's figures come from run r6 (`build/uppingham`,
-`make -j2 signoff THREADS=8` at commit d39904e, rerun from the timing ECO in
-the folder that run r4 built from empty), and 1.0's from run r3. SRAM paths
+Release 1.1's figures come from run r8 (`make -j2 signoff THREADS=8` from an
+empty build folder in a clean clone at commit 905694a), whose reports equal
+those of run r6 for A and r7 for B, and 1.0's from run r3. SRAM paths
 rest on the kit's typical-only macro views with a 10% derate and are
 estimates.
 
-| target | specification | 1.0, stepping A (r3) | 1.1, stepping A (r6) | 1.1, stepping B | measured by |
+| target | specification | 1.0, stepping A (r3) | 1.1, stepping A (r8) | 1.1, stepping B (r8) | measured by |
 |---|---|---|---|---|---|
 | throughput, cycles per pixel | at most 1.02 | 1.000 | 1.000 (9,216 cycles per 96x96 frame) | 1.000 | sign-off `goals`, bench `test=workload` |
 | bench, twelve runs | all pass | all pass | all pass on RTL and on both netlists | all pass on B's RTL and both netlists | sign-off `bench`, `gatesim` |
@@ -111,7 +116,7 @@ estimates.
 | utilization over rows at global placement | 56.0% to 56.5% | 56.46% | 56.46% of 15,283 um² | same rows | `make check-floorplan` |
 | static IR | at most 2% | 1.17% | 1.17% (8.2 mV) | 1.17% | sign-off `ir` |
 | power on the workload (TT) | below 1.0's 57.34 mW | 57.34 mW | 57.26 mW, 30.0 mW of it in the twelve SRAMs at 2.5 mW each | 57.27 mW | sign-off `power` |
-| DRC, LVS, routing | clean | clean | DRC 3 of 3, LVS 7 of 7, routing 6 of 6 | DRC 3 of 3, LVS 7 of 7, routing 6 of 6 (r7); no shape below M1 differs from A 1.1 | sign-off `drc`, `lvs`, `routing` |
+| DRC, LVS, routing | clean | clean | DRC 3 of 3, LVS 7 of 7, routing 6 of 6 | DRC 3 of 3, LVS 7 of 7, routing 6 of 6; no shape below M1 differs from A 1.1 | sign-off `drc`, `lvs`, `routing` |
 | crossings | listed and structured | 9 of 9 | 9 of 9 | 9 of 9 | sign-off `crossings` |
 | SLVT share | at most 35% | 0.52% | 0.56% (361 of 64,007 cells) | 0.56% | `make check-cells` |
 | spares | 1.9% to 2.5% of the final cell area, densest over the Gabor array | 2.09% | 2.17% (201.9 of 9,317.8 um²), 213 groups, 149 over the array | 15 of the spare cells used (9 rounding, 4 overflow flag, 2 STATUS bit 8) | `make check-cells` |
