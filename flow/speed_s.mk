@@ -2,8 +2,9 @@
 # S runs A's flow in a run folder of its own. Its constraints/ holds S's func and func_scan SDC
 # beside A's test-mode files, and its flow/ holds A's scripts except the floorplan and pin steps,
 # which take A's outline, macros and pins from the slot list, global placement, whose
-# timing-driven repairs stay virtual, and the timing ECO, which places its added cells with room
-# for their pins. Every other name is a link to the
+# timing-driven repairs stay virtual, the timing ECO, which places its added cells with room
+# for their pins, and the ECO's route, which routes the changed nets with every other net left
+# ordinary (route_held.py keeps A's name and interface). Every other name is a link to the
 # project's own file, so no file that A's or B's stages read changes.
 S_DIR      := build/uppingham_s
 S_RUN_DIR  := $(S_DIR)/run
@@ -16,7 +17,7 @@ S_HANDOFF  := $(S_DIR)/handoff
 S_CELL_BUDGET := 8635
 
 S_FLOW     := $(notdir $(wildcard flow/*.tcl flow/*.py flow/*.mk))
-S_OWN_FLOW := floorplan.py pins.tcl global_place.tcl eco_timing.tcl
+S_OWN_FLOW := floorplan.py pins.tcl global_place.tcl eco_timing.tcl route_held.py
 S_OWN_SDC  := func.sdc func_scan.sdc
 S_LINKS    := Makefile design.json designs eco model rtl scripts signoff sim tb tests
 

@@ -1,0 +1,94 @@
+"""Speed grade S: the route of the timing ECO's changed nets, in place of A's held-net route.
+
+A's stage makes every other signal net special, so that the router meets it as fixed metal and
+cannot move it. On S that left corner-spacing and end-of-line markers between the changed nets and
+their held neighbours, which the router does not check against special wires, and the route
+checker's rounds did not converge (run r10). S is a base layer of its own, so here every net stays
+ordinary: the detailed router routes the open nets incrementally, on the database that already
+holds every other net's wires, and may move a neighbour's wires where it needs room. Every net
+whose wires differ from before is added to the list that the route checker reads next, and any
+marker of the router's, anywhere in the design, fails the stage. The name and environment are
+those of A's stage, so that A's make rule runs it unchanged.
+"""
+import os
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+env = os.environ
+source = env["HELD_SOURCE"]
+target = env["HELD_TARGET"]
+marker_report = env["HELD_REPORT"]
+net_list = env["HELD_NETS"]
+
+tech = Tech()
+design = Design(tech)
+design.readDb(source)
+block = design.getBlock()
+design.evalTclString(f"set_thread_count {min(int(env['THREADS']), 8)}")
+
+with open(net_list) as file:
+    open_nets = set(file.read().split())
+if not open_nets:
+    sys.exit("route_eco: no nets to route")
+
+
+def shapes(wire):
+    found = []
+    if wire is None:
+        return found
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            box = shape.shape
+            found.append((box.isVia(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    return sorted(found)
+
+
+# WIRES BEFORE
+# A later round starts from the same placed database, so the open nets of earlier rounds lose their
+# wires here and are routed again with the rest
+before = {}
+for net in block.getNets():
+    if net.isSpecial():
+        continue
+    if net.getName() in open_nets and net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+    before[net.getName()] = shapes(net.getWire())
+unrouted = [name for name, wire in before.items() if not wire and block.findNet(name).getITermCount() +
+            block.findNet(name).getBTermCount() > 1]
+print(f"route_eco: {len(before)} signal nets, {len(open_nets)} open, {len(unrouted)} without wires", flush=True)
+
+# DETAILED ROUTE
+# The access points come from the stage before, which ran pin_access on the whole design
+if os.path.exists(marker_report):
+    os.remove(marker_report)
+design.evalTclString(f"detailed_route -output_drc {marker_report} -droute_end_iter {env['ROUTE_ITERATIONS']} "
+                     "-no_pin_access -verbose 1")
+
+# A router that stops on an error leaves no marker report, which fails the stage
+if not os.path.exists(marker_report):
+    sys.exit("route_eco: the detailed router wrote no marker report")
+with open(marker_report) as report:
+    markers = re.findall(r"^\s*srcs:(.*)$", report.read(), re.M)
+
+# WIRES AFTER
+moved = sorted(name for name, wire in before.items()
+               if name not in open_nets and shapes(block.findNet(name).getWire()) != wire)
+missing = sorted(name for name in unrouted if block.findNet(name).getWire() is None)
+print(f"route_eco: {len(markers)} router markers, {len(moved)} other nets rerouted, "
+      f"{len(missing)} nets still without wires", flush=True)
+for name in moved:
+    print(f"route_eco: rerouted {name}")
+with open(net_list, "a") as file:
+    file.write("".join(f"{name}\n" for name in moved))
+
+if markers or missing:
+    design.writeDb(re.sub(r"\.odb$", "_violations.odb", target))
+    sys.exit(f"route_eco: {len(markers)} router markers, {len(missing)} nets without wires; see {marker_report}")
+design.writeDb(target)
