@@ -16,6 +16,10 @@ S_HANDOFF  := $(S_DIR)/handoff
 # Cells, spares and taps at global placement: 56.5% of A's 15,283 um2 of rows
 S_CELL_BUDGET := 8635
 
+# S_BALANCE=1 runs S's clock balancing (flow/speed_s/balance.tcl) after A's tree, through S's own
+# flow/speed_s/cts.tcl. It is a trial: release 1.2 was built without it (runs/speed_s.rst).
+S_BALANCE ?= 0
+
 S_FLOW     := $(notdir $(wildcard flow/*.tcl flow/*.py flow/*.mk))
 S_OWN_FLOW := floorplan.py pins.tcl global_place.tcl eco_timing.tcl route_held.py
 S_OWN_SDC  := func.sdc func_scan.sdc
@@ -28,6 +32,9 @@ UTILIZATION_FLOOR := 0
 REPAIR_SHARE := 0
 SIG_2_1_floorplan := flow/floorplan.py $(SDC) $(S_SLOT)
 SIG_2_3_pins      := flow/pins.tcl $(SDC) $(S_SLOT)
+ifeq ($(S_BALANCE),1)
+SIG_4_1_cts       := flow/cts.tcl flow/cts_a.tcl flow/speed_s/balance.tcl flow/restitch.py flow/check_restitch.py $(SDC)
+endif
 export SLOT CELL_BUDGET UTILIZATION_FLOOR
 else
 
@@ -56,6 +63,8 @@ run-dir-s:
 	for name in $(S_LINKS); do ln -sfn $(CURDIR)/$$name $(S_RUN_DIR)/$$name; done
 	for name in $(filter-out $(S_OWN_FLOW),$(S_FLOW)); do ln -sfn $(CURDIR)/flow/$$name $(S_RUN_DIR)/flow/$$name; done
 	for name in $(S_OWN_FLOW); do ln -sfn $(CURDIR)/flow/speed_s/$$name $(S_RUN_DIR)/flow/$$name; done
+	ln -sfn $(CURDIR)/flow/cts.tcl $(S_RUN_DIR)/flow/cts_a.tcl
+	ln -sfn $(CURDIR)/flow/$(if $(filter 1,$(S_BALANCE)),speed_s/cts.tcl,cts.tcl) $(S_RUN_DIR)/flow/cts.tcl
 	ln -sfn $(CURDIR)/flow/speed_s $(S_RUN_DIR)/flow/speed_s
 	for name in $(filter-out $(S_OWN_SDC),$(notdir $(wildcard constraints/*.sdc))); do \
 	  ln -sfn $(CURDIR)/constraints/$$name $(S_RUN_DIR)/constraints/$$name; done
