@@ -17,8 +17,9 @@ S_HANDOFF  := $(S_DIR)/handoff
 S_CELL_BUDGET := 8635
 
 # S_BALANCE=1 runs S's clock balancing (flow/speed_s/balance.tcl) after A's tree, through S's own
-# flow/speed_s/cts.tcl. It is a trial: release 1.2 was built without it (runs/speed_s.rst).
-S_BALANCE ?= 0
+# flow/speed_s/cts.tcl: on trial 4 (runs/speed_s.rst) core_clk skew at SS fell from 60.1 to 36.6 ps
+# against A's 45.6. S_BALANCE=0 gives A's tree unchanged, as in runs r9 to r11.
+S_BALANCE ?= 1
 
 S_FLOW     := $(notdir $(wildcard flow/*.tcl flow/*.py flow/*.mk))
 S_OWN_FLOW := floorplan.py pins.tcl global_place.tcl eco_timing.tcl route_held.py

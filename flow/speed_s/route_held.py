@@ -68,10 +68,16 @@ print(f"route_eco: {len(before)} signal nets, {len(open_nets)} open, {len(unrout
 # The access points come from the stage before, which ran pin_access on the whole design
 if os.path.exists(marker_report):
     os.remove(marker_report)
-design.evalTclString(f"detailed_route -output_drc {marker_report} -droute_end_iter {env['ROUTE_ITERATIONS']} "
-                     "-no_pin_access -verbose 1")
+# evalTclString returns a Tcl error as its result and raises nothing, so the command runs inside
+# catch and its outcome is printed and judged here
+outcome = design.evalTclString(
+    f"if {{[catch {{detailed_route -output_drc {marker_report} -droute_end_iter {env['ROUTE_ITERATIONS']} "
+    f"-no_pin_access -verbose 1}} message]}} {{set outcome \"error: $message\"}} else {{set outcome ok}}")
+print(f"route_eco: detailed_route returned: {outcome}", flush=True)
+if outcome != "ok":
+    sys.exit(f"route_eco: the detailed router stopped on an error: {outcome}")
 
-# A router that stops on an error leaves no marker report, which fails the stage
+# A router that stops without an error and leaves no marker report fails the stage too
 if not os.path.exists(marker_report):
     sys.exit("route_eco: the detailed router wrote no marker report")
 with open(marker_report) as report:
