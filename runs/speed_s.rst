@@ -153,6 +153,77 @@ and ``-no_insertion_delay`` spread the registers from 281 to 456 ps. Neither
 was kept. The hold padding that the tree stage adds rose from 337 cells in
 A to 1,004 and 1,305 in trials 2 and 3 (289 in trial 1).
 
+Trial 4: balancing after the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read register by register on r9's tree stage (``4_1_cts.odb``, SS, clock
+wires estimated on M5), the 60.1 ps have two causes:
+
+- ``spare_array_116_flop`` hangs on ``clkbuf_6_57__f_core_clk_regs``, a
+  buffer above the leaves, and arrives at 301.1 ps, 38 ps before the mean.
+  It is the only register above the leaves.
+- The clock gate of the thinning step, ``u_thin_cascade.u_step_gate.u_icg``,
+  hangs high on the tree: its 1,296 registers arrive at 311 to 318 ps. The
+  capture-line gates of thinning stages 0, 2 and 5 (32 registers each)
+  arrive at 322 to 329 ps. Every other gate and leaf lies between 328 and
+  361 ps.
+
+``flow/speed_s/balance.tcl`` runs after A's tree, in the same session. It
+moves each register that sits on a net feeding tree buffers to the nearest
+leaf net below it, and gives each clock gate whose registers' mean lies over
+8 ps before the mean of all registers none, one or two LVT buffers (BUFx2,
+BUFx4 or BUFx8) ahead of its clock pin. For each gate it keeps the choice
+whose registers' mean lies nearest the mean of all registers without passing
+the latest register. The tree stays A's LVT tree. It runs with
+``S_BALANCE=1`` (``flow/speed_s/cts.tcl``), the default from commit
+aca7d3e; runs r9 to r11 were built without it.
+
+Trial 4 ran ``make s-cts`` and then ``make s-grt`` at six threads in a trial
+folder, from r9's detailed placement (which equals trial 3's), with the
+balancing step always on: its ``balance.tcl`` and ``cts.tcl`` equal those of
+commit 876efb0, which made the step a switch.
+Registers only, at SS, in the tree session:
+
+==========================================  ====================  =========
+step                                        arrival               skew
+==========================================  ====================  =========
+after A's tree                              302.2 to 362.7 ps     60.5 ps
+spare flop moved to ``clknet_leaf_321``     313.2 to 362.7 ps     49.4 ps
+(13.7 um from its driver)
+gates buffered: step gate and the three     329.9 to 362.7 ps     32.8 ps
+capture-line gates, one BUFx2 each
+==========================================  ====================  =========
+
+The step gate's registers moved from a mean of 317.8 to 341.7 ps, against a
+mean of 341.3 ps for all registers. The three capture-line gates went from
+325 to 328 ps to 345 to 348 ps.
+
+The clock report on the test-hold stage (``make s-grt``, SRAM clock pins
+included, placement estimate), trial 3 (r9) against trial 4:
+
+================================  ==================  ==================
+figure                            trial 3 (r9)        trial 4
+================================  ==================  ==================
+skew at SS                        60.1 ps             36.6 ps
+insertion at SS, mean             339.4 ps            342.6 ps
+earliest at SS                    301.1 ps, the       324.7 ps, the
+                                  spare flop          accum2 SRAM
+skew / insertion at TT            48.2 / 251.6 ps     32.7 / 253.9 ps
+clock slew at TT                  25.6 ps             25.6 ps
+port registers, farthest from     9.9 ps              8.3 ps
+the mean (window 41.7 ps)
+hold buffers at the tree stage    1,305               1,172
+func setup at SS, tree stage      -0.19 ps            -0.19 ps
+func setup at SS, global route    -12.8 ps            -11.5 ps
+(TNS)                             (-146.1 ps)         (-122.5 ps)
+hold at global route              +10.4 ps            +9.9 ps
+================================  ==================  ==================
+
+Trial 4 meets the W3 target of 45.6 ps, and the aim of 40 ps, on the
+placement estimate. It was not routed, extracted or signed off, so it does
+not decide W3: that needs a clean run with ``S_BALANCE=1`` (run r12, below,
+had not reached the sign-off when this record was written).
+
 Run r9: the clean run
 ---------------------
 
@@ -239,6 +310,74 @@ three rounds came clear (9, 12 and 6 found again). The next step is
 a route of the ECO's nets that converges, for example an incremental route
 of the changed nets with every other net ordinary, which takes about as
 long as a pass of the detailed router.
+
+The ECO's route with every net ordinary
+---------------------------------------
+
+``flow/speed_s/route_held.py`` (commit 25c532f) replaces A's held-net route
+for S only. No net is made special: the wires of the open nets are removed
+and ``detailed_route -no_pin_access`` runs incrementally on the whole routed
+database, so the router checks the changed nets against their neighbours and
+may move a neighbour's wires. Every net whose wires differ from before is added
+to the list that the route checker reads next, and any router marker or
+unrouted net fails the stage.
+
+A trial of this route ran at eight threads in a trial folder on r10's ECO
+database (``5_3_eco_placed.odb``, 33 open nets). The router's markers fell
+from 273 after its first pass through 163 and 160 to none, and the script
+reported::
+
+    route_eco: 0 router markers, 72 other nets rerouted, 0 nets still without wires
+
+The trial was paused while r11's detailed route ran and resumed afterwards.
+The route checker and the later stages were not run on its database.
+
+Run r11: the ECO's route stopped without a report
+-------------------------------------------------
+
+Run r11 was ``make -j3 signoff-s THREADS=8`` from an empty build folder in a
+clean clone at commit 25c532f, with the locked files beside the clone. Its
+stages through detailed placement equal r9's byte for byte. Its tree stage
+(``4_1_tree.odb``) differs from r9's in 116 bytes with the same log (see
+"Repeatability of the tree stage" below), and its detailed router reported
+15,850 markers after the first pass (r9: 15,669) and none at the end, 81
+minutes after it started. The timing ECO left 38 nets to route.
+
+The first round of the ECO's route then stopped the run: after the router
+printed the start of its first pass, the script reported "the detailed
+router wrote no marker report" and the stage failed as written. The ECO
+route trial above had been resumed in the same hour, so two detailed routers
+ran side by side, against the flow's rule of one at a time. The cause was not
+found: the machine that held r11's build folder was replaced before its log
+was read further. What was learned from the script: ``evalTclString``
+returns a Tcl error as its result and raises nothing, so an error of the
+router's left only the missing report. From commit aca7d3e the route runs
+inside ``catch``, prints what the router returned and fails with the
+router's message (seen on a session with no block loaded, which returned
+``error: DRT-0151``).
+
+Run r12: the clean run with balancing
+-------------------------------------
+
+Run r12 is ``make -j3 signoff-s THREADS=8`` from an empty build folder in a
+clean clone at commit aca7d3e, with the locked files beside the clone, on a
+new machine (run r11's folder was lost with the old one). It is the first
+clean run with ``S_BALANCE=1``. Its progress at the time of this record is
+in "Run r12 at the time of this record" at the end of this file.
+
+Repeatability of the tree stage
+-------------------------------
+
+Runs r9 and r11 had the same inputs and the same thread count. Synthesis,
+floorplan, placement and detailed placement gave identical databases, but
+the tree stage did not: ``4_1_tree.odb`` differs in 116 bytes, with identical
+logs, and from there the detailed router's first pass differs (15,669 and
+15,850 markers). A likely cause, reasoned from A's ``flow/cts.tcl`` and not
+shown: the tree step removes the 19 buffers that the scan restitching leaves
+without loads in the order of ``lsort -unique`` over their object handles,
+which are memory addresses, so the database's free-id order can differ from
+run to run. This is listed as a weakness: S's results after the tree stage
+(and A's) repeat only to within the router's run-to-run spread.
 
 Figures at the timing ECO
 -------------------------
