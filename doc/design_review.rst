@@ -284,18 +284,24 @@ run r9, ``make signoff-s THREADS=8`` from an empty build folder
      - medium
      - S keeps A's LVT tree. A tree change stays only if skew at SS is
        45.6 ps or less.
-     - trials 1 to 3 and r9 (``make report-clock CLOCK_STAGE=6_final``)
-     - missed: A's LVT tree kept, 60.1 ps at SS on S's tree stage; two
-       builder options tried, neither kept
+     - trials 1 to 4, r9 and r12 (``make report-clock`` on the tree
+       stage)
+     - open: A's LVT tree kept; without balancing 60.1 ps at SS on S's
+       tree stage (r9), and two builder options did not narrow it; with the
+       balancing step after A's tree (a register moved to a leaf, LVT
+       buffers ahead of three early gates) 36.6 ps at SS on r12's tree
+       stage, a placement estimate; not measured on a final database
    * - W4
      - The clean run is not budgeted. A, B and S in series take most of a
        session, and two detailed routers at once need about 44 of 47 GB.
      - medium
      - S is signed off by its own clean run, and A and B are shown unchanged
        by their signatures. One detailed router runs at a time.
-     - r9
-     - open: r9 ran from an empty folder and stopped at the timing ECO's
-       held-net route; r10 reran from the ECO (``runs/speed_s.rst``)
+     - r9, r11, r12, r13
+     - open: r9 and r11 ran from an empty folder and stopped in the route
+       of the timing ECO's nets; r10 reran from the ECO; r12 was lost in
+       its detailed route with its machine; r13 as recorded in the speed
+       grade S run record
 
 Checked without a fault
 -----------------------

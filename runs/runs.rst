@@ -128,6 +128,8 @@ S trial 3: multiplicand registered (m)     clock tree      -0.19     not read   
 same, global route                         global route    -12.8     -146.1     +10.4 (b)   0          no     not read
 r9: clean run (n)                          timing ECO      +5.5 (o)  not read   +5.3 (o)    0          1 (p)  9,543 (r)
 r10: ECO with room for added cells (q)     timing ECO      +5.5 (o)  not read   +5.3 (o)    0          7 (q)  9,543 (r)
+r11: clean run, ECO route (s)              ECO route       lost      lost       lost        lost       (s)    lost
+r12: clean run with balancing (t)          global route    -11.5     -122.5     +9.9        not read   no     not read
 =========================================  ==============  ========  =========  ==========  =========  =====  ==========
 
 (m) Trial 3 is run r9 up to the global route: its databases are the same,
@@ -145,3 +147,11 @@ r10: ECO with room for added cells (q)     timing ECO      +5.5 (o)  not read   
     changed nets after the checker's third round, 6 of them found again,
     which stopped the run.
 (r) Cell area of the ECO stage's database, before its held-net route.
+(s) Run r11, ``make -j3 signoff-s THREADS=8`` from an empty build folder in a
+    clean clone at commit 25c532f: the detailed router ended with no marker
+    after 81 minutes, the timing ECO left 38 nets to route, and the first
+    round of their route ended with no marker report, which stopped the run.
+    Its folder, with the ECO's figures, was lost with its machine.
+(t) Run r12, the same at commit aca7d3e with balancing on: figures from its
+    global route log; lost in the first pass of the detailed router (8,638
+    markers at 60%) when its machine was replaced.

@@ -356,14 +356,40 @@ inside ``catch``, prints what the router returned and fails with the
 router's message (seen on a session with no block loaded, which returned
 ``error: DRT-0151``).
 
-Run r12: the clean run with balancing
--------------------------------------
+Run r12: the clean run with balancing, stopped by a machine change
+-------------------------------------------------------------------
 
-Run r12 is ``make -j3 signoff-s THREADS=8`` from an empty build folder in a
+Run r12 was ``make -j3 signoff-s THREADS=8`` from an empty build folder in a
 clean clone at commit aca7d3e, with the locked files beside the clone, on a
-new machine (run r11's folder was lost with the old one). It is the first
-clean run with ``S_BALANCE=1``. Its progress at the time of this record is
-in "Run r12 at the time of this record" at the end of this file.
+new machine (run r11's folder was lost with the old one). It was the first
+clean run with ``S_BALANCE=1``. It reached the tree stage in 9 minutes and
+global route in 19. Figures read from its logs and reports:
+
+* balancing after A's tree: 10,334 registers, skew estimate 60.5 to 32.8 ps
+  (``spare_array_116_flop`` moved to a leaf; a BUFx2 ahead of the
+  ``u_step_gate`` gate and of the ``capture_line2`` gates of stages 0, 2
+  and 5), the same figures as trial 4;
+* clock report on ``4_2_test_hold`` (placement estimate): ``core_clk`` at SS
+  skew 36.6 ps, insertion mean 342.6 ps (324.7 to 361.2), clock slew 36.9
+  ps; at TT skew 32.7 ps, insertion 253.9 ps, slew 25.6 ps; 178 port
+  registers, farthest 8.3 ps from the mean, window 41.7 ps; ``ring_clk``
+  skew 3.0 ps;
+* 1,172 hold buffers at the tree stage; func worst slack in the tree session
+  -0.19 ps;
+* global route: func setup at SS WNS -11.5 ps, TNS -122.5 ps; hold +9.9 ps.
+
+The detailed router started 24 minutes after the run. Sixteen minutes later
+it was 60% through its first pass with 8,638 markers and 20.4 GB resident.
+The machine was then replaced and the build folder was lost with it, so r12
+has no detailed route, no ECO and no verdict.
+
+Run r13: the clean run with balancing, again
+--------------------------------------------
+
+Run r13 is ``make -j3 signoff-s THREADS=8`` from an empty build folder in a
+clean clone at commit f3b7abd (whose stage inputs equal aca7d3e's), with the
+locked files beside the clone. Its progress at the time of this record is in
+"Run r13 at the time of this record" at the end of this file.
 
 Repeatability of the tree stage
 -------------------------------

@@ -18,8 +18,11 @@ nearest orientation bin, sticky minutiae-FIFO overflow flag in STATUS bit 8).
 outline, pins and M7 straps, so that a chip can take either part in the
 same slot. Steppings A and B stay at release 1.1, and their stage signatures
 equal run r8's (`make check-signatures`). S is not
-signed off at this commit: its clean run r9 stopped in the timing ECO's
-held-net route, and so did a rerun from the ECO (r10, `runs/speed_s.rst`).
+signed off at this commit: its clean runs r9 and r11 each stopped in the
+route of the timing ECO's changed nets, r12, the first clean run with S's
+clock balancing, was lost in its detailed route with its machine, and r13,
+the same run again, is recorded as far as it had gone when these records
+were written (`runs/speed_s.rst`).
 
 ![detailed placement of speed grade S, units in colour and spares in black](runs/uppingham_s_place.png)
 
@@ -41,7 +44,7 @@ B's to that of r7 (`runs/release_1_1.rst`).
 |---|---|---|---|---|---|
 | 1.0 | commit 1776623 | r3, `make -j2 signoff THREADS=8` at commit 90f451d, whose stages are those of 1776623 | first release of both steppings | HB cells 5,930; cell area 9,648.3 um²; power 57.34 mW; skew 57.6 ps and insertion 307.8 ps at SS; func setup at SS +7.5 ps, hold at FF +8.3 ps | `git checkout 1776623`, empty `build/`, `make -j2 signoff THREADS=8` |
 | 1.1 | commit 1b2e970 | r8: `make -j2 signoff THREADS=8` from an empty build folder in a clean clone at 905694a, then `signoff run --release` on both databases (runs r4 to r7 before it found and fixed the ECO's misses) | scan chains restitched by clock leaf in the tree stage; SRAM clock buffers hung where each pin arrives nearest the registers' mean; every repair stage reads its parasitics before its constraints; the timing ECO repairs slew on the extracted wires and checks corner spacing around the nets it routes | HB cells 5,930 to 2,687; cell area 9,648.3 to 9,317.8 um²; power 57.34 to 57.26 mW; `core_clk` skew at SS 57.6 to 45.6 ps, insertion 307.8 to 307.5 ps; func setup at SS +7.5 to +10.2 ps, hold at FF +8.3 to +6.7 ps | `git checkout 1b2e970` (or a later commit of this release), empty `build/`, `make -j2 signoff THREADS=8` |
-| 1.2 | S: commit c1e2d37 (A and B as 1.1) | r9: `make signoff-s THREADS=8` from an empty build folder in a clean clone at aa22117, stopped at the timing ECO's held-net route; r10: `make -j3 signoff-s THREADS=8` at c1e2d37 in r9's folder from the timing ECO on | speed grade S added: B's function at 833 ps on A's outline, pins and straps, with S's own patch (`block_finish` multiplicand registered a phase ahead), S's own constraints, floorplan, pins, global placement and timing ECO | S is not signed off (see Status) | `git checkout` the release commit, empty `build/`, `make signoff-s THREADS=8` |
+| 1.2 | S: commit aca7d3e (A and B as 1.1) | r9: `make signoff-s THREADS=8` from an empty build folder in a clean clone at aa22117, stopped at the timing ECO's held-net route; r10: `make -j3 signoff-s THREADS=8` at c1e2d37 in r9's folder from the timing ECO on; r11: `make -j3 signoff-s THREADS=8` from an empty build folder in a clean clone at 25c532f, stopped in the ECO's route; r12: the same at aca7d3e, lost in detailed route with its machine; r13: the same at f3b7abd (stage inputs as aca7d3e) | speed grade S added: B's function at 833 ps on A's outline, pins and straps, with S's own patch (`block_finish` multiplicand registered a phase ahead), S's own constraints, floorplan, pins, global placement, clock balancing after A's tree, timing ECO and route of the ECO's nets | S is not signed off (see Status) | `git checkout` the release commit, empty `build/`, `make signoff-s THREADS=8` |
 
 A 1.1 is a new base-layer revision of A: the restitched chains and the
 removed hold cells move cells on every layer, so A 1.1 and A 1.0 share no
@@ -124,6 +127,15 @@ Done at this commit for S (`runs/speed_s.rst`):
 - The timing ECO of r9 and r10 repaired func setup at SS to +5.5 ps and hold
   at FF to +5.3 ps in the flow's two-corner view, with 2.38% SLVT and
   2,991 HB cells (target 3,500).
+- Clock balancing after A's tree (`S_BALANCE=1`, on by default since
+  aca7d3e): in the clean run r12, skew at SS on the tree stage's placement
+  estimate fell from 60.5 to 32.8 ps in the balancing step and read 36.6 ps
+  (insertion 342.6 ps) in `make report-clock` on `4_2_test_hold`, under A's
+  45.6 ps; at TT 32.7 / 253.9 ps, clock slew at TT 25.6 ps, port registers
+  within 8.3 ps of the mean.
+- The route of the ECO's changed nets with every other net ordinary: on r10's
+  ECO database the router's markers went 273, 163, 160 to none, with 72 other
+  nets rerouted (trial, later stages not run on it).
 
 Open for S:
 
@@ -132,16 +144,27 @@ Open for S:
   With S's ECO placing its added cells with room around them (r10), the
   held-net route left no marker, but the router's checker found spacing
   markers against held nets in each of its three rounds (9, 12 and 6 found
-  again on changed nets), so the stage stopped. The next step is a route of the
-  ECO's nets that converges.
+  again on changed nets), so the stage stopped. The route now treats every
+  other net as ordinary. Clean run r11 stopped in that route's first round
+  with no marker report and no message (two detailed routers ran at once
+  then; the cause was not found before its machine was replaced), and the
+  route now fails with the router's own message. Clean run r12 was lost in
+  its detailed route when its machine was replaced. Clean run r13 is
+  described in `runs/speed_s.rst`.
 - `signoff run --release`, `make handoff-s`, S's layout picture, spare map
   and scan chain list, and every figure that needs the final database
   (power, IR, skew on extracted wires, DRC and LVS) wait for that database.
-- `core_clk` skew at SS on S's tree stage is 60.1 ps against A's 45.6 ps.
-  A's tree script on S's placements leaves register leaves at two depths,
-  and the two builder options tried did not narrow it.
-- The clean run (W4): r9 was clean but stopped, and r10 reran only from the
-  timing ECO.
+- `core_clk` skew at SS on the final, extracted database is not measured.
+  Without balancing, A's tree script on S's placements left register leaves
+  at two depths and 60.1 ps (r9); the balanced 36.6 ps of r12 is a
+  placement estimate on the tree stage.
+- The clean run (W4): r9 and r11 were clean but stopped, r10 reran only from
+  the timing ECO, and r12 was lost with its machine.
+- S's tree stage does not repeat byte for byte between runs with the same
+  inputs and thread count (116 bytes differ between r9 and r11), so the
+  detailed route's markers differ from run to run; a likely cause is the
+  removal of unloaded buffers in the order of their object handles in
+  `flow/cts.tcl`, reasoned and not shown.
 
 ## Targets and results
 
@@ -149,12 +172,12 @@ Release 1.1's figures come from run r8 (`make -j2 signoff THREADS=8` from an
 empty build folder in a clean clone at commit 905694a), whose reports equal
 those of run r6 for A and r7 for B, and 1.0's from run r3. SRAM paths
 rest on the kit's typical-only macro views with a 10% derate and are
-estimates. S's figures come from runs r9 and r10 up to the timing ECO, since
-S has no final database yet, and its bench, coverage and mutant figures from
+estimates. S's figures come from runs r9 and r10 up to the timing ECO and from
+r12's tree stage, since S has no final database yet, and its bench, coverage and mutant figures from
 `signoff run --only design,bench,mutants,coverage` on S's RTL in the trial
 folder (`runs/speed_s.rst`).
 
-| target | specification | 1.0, stepping A (r3) | 1.1, stepping A (r8) | 1.1, stepping B (r8) | S 1.2 (r9, r10) | measured by |
+| target | specification | 1.0, stepping A (r3) | 1.1, stepping A (r8) | 1.1, stepping B (r8) | S 1.2 (r9, r10, r12) | measured by |
 |---|---|---|---|---|---|---|
 | throughput, cycles per pixel | at most 1.02 | 1.000 | 1.000 (9,216 cycles per 96x96 frame) | 1.000 | 1.000 on S's RTL (9,216 cycles a frame, bench in B's mode) | sign-off `goals`, bench `test=workload` |
 | bench, twelve runs | all pass | all pass | all pass on RTL and on both netlists | all pass on B's RTL and both netlists | all pass on S's RTL; netlists not run | sign-off `bench`, `gatesim` |
@@ -163,9 +186,9 @@ folder (`runs/speed_s.rst`).
 | func setup, SS / TT / FF | slack at least 0 | +7.5 / +145.4 / +207.4 ps | +10.2 / +137.2 / +201.9 ps | +10.1 / +138.6 / +201.5 ps | at 833 ps: +5.5 ps at SS in the timing ECO's view (r10); sign-off not reached | sign-off `slack` |
 | func hold, SS / TT / FF | slack at least 0 | +33.8 / +20.1 / +8.3 ps | +29.7 / +16.7 / +6.7 ps | +29.8 / +16.7 / +6.8 ps | +22.4 ps at SS, +5.3 ps at FF in the timing ECO's view (r10) | sign-off `slack` |
 | capture and shift hold, SS / TT / FF | slack at least 0 | +29.3 / +16.1 / +8.3 ps | +29.7 / +16.7 / +6.7 ps | +29.8 / +16.7 / +6.8 ps | padded by the timing ECO (8 HB4 cells); sign-off not reached | sign-off `slack` |
-| clock slew at TT | at most 60 ps | 28.8 ps | 26.6 ps (`core_clk`), 16.5 ps (`ring_clk`) | 26.6 ps | not measured on the final database | sign-off `clocks`, `make report-clock` |
-| port registers from the mean arrival | 45.5 ps (`core_clk` in func) | 9.4 ps | 10.7 ps at SS in func | as A | 9.9 ps at SS on the tree stage of r9 (window 41.7 ps) | `make report-clock`, sign-off `clocks` |
-| `core_clk` skew / insertion at SS | aim 40 ps / 300 ps | 57.6 / 307.8 ps, missed | 45.6 / 307.5 ps, missed (36.4 / 229.7 at TT, 34.4 / 185.2 at FF); sign-off's own skew figure 38.7 ps | same tree as A | target 45.6 ps: 60.1 / 339.4 ps on the tree stage, missed | `make report-clock CLOCK_STAGE=6_final` |
+| clock slew at TT | at most 60 ps | 28.8 ps | 26.6 ps (`core_clk`), 16.5 ps (`ring_clk`) | 26.6 ps | 25.6 ps on the tree stage of r12 (placement estimate); final not measured | sign-off `clocks`, `make report-clock` |
+| port registers from the mean arrival | 45.5 ps (`core_clk` in func) | 9.4 ps | 10.7 ps at SS in func | as A | 8.3 ps at SS on the tree stage of r12 (window 41.7 ps) | `make report-clock`, sign-off `clocks` |
+| `core_clk` skew / insertion at SS | aim 40 ps / 300 ps | 57.6 / 307.8 ps, missed | 45.6 / 307.5 ps, missed (36.4 / 229.7 at TT, 34.4 / 185.2 at FF); sign-off's own skew figure 38.7 ps | same tree as A | target 45.6 ps: 36.6 / 342.6 ps on the tree stage of r12 with balancing (32.7 / 253.9 at TT), placement estimate; 60.1 / 339.4 ps without (r9); final not measured | `make report-clock CLOCK_STAGE=6_final` |
 | die area | at most 26,500 um² | 26,402 um² | 26,402 um² (162.432 x 162.540 um) | same outline | A's outline, 26,402 um² | sign-off `goals` |
 | cell area | goal at most 9,500 um² | 9,648.3 um² | 9,317.8 um² | 9,317.8 um² | 9,543.5 um² at the timing ECO (target about 10,600) | sign-off `goals` |
 | utilization over rows at global placement | 56.0% to 56.5% | 56.46% | 56.46% of 15,283 um² | same rows | 55.37% (8,462 um², budget 8,635) | `make check-floorplan` |
