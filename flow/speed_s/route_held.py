@@ -65,14 +65,18 @@ unrouted = [name for name, wire in before.items() if not wire and block.findNet(
 print(f"route_eco: {len(before)} signal nets, {len(open_nets)} open, {len(unrouted)} without wires", flush=True)
 
 # DETAILED ROUTE
-# The access points come from the stage before, which ran pin_access on the whole design
+# Pin access runs again on the whole design (about 3 minutes at 8 threads), as in the detailed route
+# stage, instead of reading the access points that the database keeps (-no_pin_access): with those,
+# run r13's first round ended with DRT-1231, a worker finding no access point in its box for the SE
+# pin of a flop that the ECO had neither moved nor reconnected. Which stored point was missing was
+# not traced inside the router
 if os.path.exists(marker_report):
     os.remove(marker_report)
 # evalTclString returns a Tcl error as its result and raises nothing, so the command runs inside
 # catch and its outcome is printed and judged here
 outcome = design.evalTclString(
     f"if {{[catch {{detailed_route -output_drc {marker_report} -droute_end_iter {env['ROUTE_ITERATIONS']} "
-    f"-no_pin_access -verbose 1}} message]}} {{set outcome \"error: $message\"}} else {{set outcome ok}}")
+    f"-verbose 1}} message]}} {{set outcome \"error: $message\"}} else {{set outcome ok}}")
 print(f"route_eco: detailed_route returned: {outcome}", flush=True)
 if outcome != "ok":
     sys.exit(f"route_eco: the detailed router stopped on an error: {outcome}")
