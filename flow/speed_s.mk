@@ -141,7 +141,13 @@ reset-x-s: $(S_DIR)/rtl/.patched $(S_DIR)/6_final.v
 spares-s: $(S_DIR)/reports/spare_map.csv $(S_DIR)/reports/spare_map.png
 $(S_DIR)/reports/spare_map.csv $(S_DIR)/reports/spare_map.json &: $(S_DIR)/6_final.odb eco/spare_map.py
 	mkdir -p $(S_DIR)/reports
-	$(PYTHON_DB) eco/spare_map.py $< $(S_DIR)/reports/spare_map.csv $(S_DIR)/reports/spare_map.json 2>&1 | tee $(S_DIR)/logs/spare_map.log
+	# B's script writes the map and then fails when no spare is in use, which is S's expected state:
+	# only that exact last line passes here, with both files written
+	$(PYTHON_DB) eco/spare_map.py $< $(S_DIR)/reports/spare_map.csv $(S_DIR)/reports/spare_map.json \
+	  > $(S_DIR)/logs/spare_map.log 2>&1; status=$$?; cat $(S_DIR)/logs/spare_map.log; \
+	  if [ $$status -ne 0 ] && [ "$$(tail -n 1 $(S_DIR)/logs/spare_map.log)" != "spares: no spare cell is in use" ]; then \
+	    rm -f $(S_DIR)/reports/spare_map.csv $(S_DIR)/reports/spare_map.json; exit 1; fi
+	test -s $(S_DIR)/reports/spare_map.csv && test -s $(S_DIR)/reports/spare_map.json
 $(S_DIR)/reports/spare_map.png: $(S_DIR)/reports/spare_map.json eco/draw_spares.py
 	klayout -zz -r eco/draw_spares.py -rd drawing=$< -rd image=$@
 
