@@ -238,9 +238,10 @@ Speed grade S review
 --------------------
 
 Speed grade S takes stepping B's function to 833 ps on A's outline. Its four
-review cases are answered by three trials through the global route and by
-run r9, ``make signoff-s THREADS=8`` from an empty build folder
-(``runs/speed_s.rst``).
+review cases are answered by three trials through the global route, by the
+clean runs r9 to r13 and r15 (``make signoff-s`` from an empty build folder)
+and by the signed-off database of r13 to r14c (the speed grade S run
+record).
 
 .. list-table::
    :header-rows: 1
@@ -275,8 +276,8 @@ run r9, ``make signoff-s THREADS=8`` from an empty build folder
        B's stage signatures with those of r8.
      - ``make check-signatures`` and ``make check-signatures-bad`` in CI and
        at the start of r9
-     - met: signatures equal r8's in CI and in r9 and r10, and the bad
-       copy fails
+     - met: signatures equal r8's in CI and at the start of every S run
+       from r9 to r15, and the bad copy fails
    * - W3
      - The SLVT tree lever costs more than it gives. SLVT tree buffers took
        32 ps off the insertion in release 1.1's trial but added 28 ps of
@@ -285,23 +286,24 @@ run r9, ``make signoff-s THREADS=8`` from an empty build folder
      - S keeps A's LVT tree. A tree change stays only if skew at SS is
        45.6 ps or less.
      - trials 1 to 4, r9 and r12 (``make report-clock`` on the tree
-       stage)
-     - open: A's LVT tree kept; without balancing 60.1 ps at SS on S's
-       tree stage (r9), and two builder options did not narrow it; with the
-       balancing step after A's tree (a register moved to a leaf, LVT
-       buffers ahead of three early gates) 36.6 ps at SS on r12's tree
-       stage, a placement estimate; not measured on a final database
+       stage), r14c (``make report-clock CLOCK_STAGE=6_final``)
+     - met: A's LVT tree kept; without balancing 60.1 ps at SS on S's
+       tree stage (r9); with the balancing step after A's tree (a register
+       moved to a leaf, LVT buffers ahead of three early gates) 38.7 ps at
+       SS on the final database of r13 to r14c, sign-off's own figure 34.2
+       ps
    * - W4
      - The clean run is not budgeted. A, B and S in series take most of a
        session, and two detailed routers at once need about 44 of 47 GB.
      - medium
      - S is signed off by its own clean run, and A and B are shown unchanged
        by their signatures. One detailed router runs at a time.
-     - r9, r11, r12, r13
-     - open: r9 and r11 ran from an empty folder and stopped in the route
-       of the timing ECO's nets; r10 reran from the ECO; r12 was lost in
-       its detailed route with its machine; r13 as recorded in the speed
-       grade S run record
+     - r9, r11, r12, r13, r15
+     - open: r9, r11 and r13 ran from an empty folder and stopped in the
+       route of the timing ECO's nets; r12 was lost with its machine; r13's
+       folder reached SIGNOFF PASS and ``--release`` after three more
+       ``make`` calls from the ECO (r14 to r14c); r15, one clean run at the
+       fixed commit, as recorded in the speed grade S run record
 
 Checked without a fault
 -----------------------

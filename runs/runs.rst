@@ -130,6 +130,8 @@ r9: clean run (n)                          timing ECO      +5.5 (o)  not read   
 r10: ECO with room for added cells (q)     timing ECO      +5.5 (o)  not read   +5.3 (o)    0          7 (q)  9,543 (r)
 r11: clean run, ECO route (s)              ECO route       lost      lost       lost        lost       (s)    lost
 r12: clean run with balancing (t)          global route    -11.5     -122.5     +9.9        not read   no     not read
+r13: clean run with balancing (u)          ECO route       +4.0 (o)  not read   +6.7 (o)    0          (u)    not read
+r14c: r13's folder to sign-off (v)         signed off      +2.97     0          +6.5        0          0      9,545
 =========================================  ==============  ========  =========  ==========  =========  =====  ==========
 
 (m) Trial 3 is run r9 up to the global route: its databases are the same,
@@ -155,3 +157,11 @@ r12: clean run with balancing (t)          global route    -11.5     -122.5     
 (t) Run r12, the same at commit aca7d3e with balancing on: figures from its
     global route log; lost in the first pass of the detailed router (8,638
     markers at 60%) when its machine was replaced.
+(u) Run r13, the same at commit f3b7abd: the detailed router ended with no
+    marker after 29.5 minutes, and the first round of the ECO's route stopped
+    on DRT-1231, a pin without an access point in a worker's box.
+(v) r13's folder carried on by ``make -j3 signoff-s THREADS=8`` at ce678c4
+    (r14, stopped on the same pin), b51303a (r14b, ECO route clean at its
+    third attempt, checks stopped at the spare map) and 8249e74 (r14c,
+    SIGNOFF PASS with ``--record``). Sign-off's figures: setup at SS, hold at
+    FF, final cell area.

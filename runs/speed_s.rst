@@ -408,7 +408,7 @@ run to run. This is listed as a weakness: S's results after the tree stage
 Figures at the timing ECO
 -------------------------
 
-S has no final database yet, so these figures come from the ECO stage of r10
+These figures, written before S had a final database, come from the ECO stage of r10
 (``5_3_eco.odb``, before its held-net route) and from the stages before it.
 Sign-off has measured none of them.
 
@@ -447,19 +447,170 @@ total                        2,991   2,687
 The flop-to-flop padding across leaves more than doubled. Its mean skew at
 the hold check is 45.3 ps, against S's wider tree.
 
-What was not run
-----------------
+What was not run before the final database
+------------------------------------------
 
-S has no final database, so none of the following has been run on it:
-``signoff run --record`` and ``--release`` for ``uppingham_s``, the gate-level
-bench, equivalence, crossings, power, static IR, DRC and LVS, the clock
-report and timing views on extracted wires, the scan shift and reset
-simulations on S's netlist, ``make check-slot-s``, ``make sources-s`` and
-their failing cases, the spare map, the layout picture and ``make
-handoff-s``. The slot list and the IR feed points were compared by hand on
-trial 2's tree-stage database with ``scripts/slot.py`` and
-``scripts/power_sources.py``, and both equal A's. The slot comparison was seen
-to fail on a copy with ``scan_en`` moved one track
-(``tests/slot/move_pin.tcl``). The bench, coverage and mutants were run on
-S's RTL by ``signoff run --only design,bench,mutants,coverage`` in the trial
-folder and passed, with survivors 11 and 22 as in A and B.
+Before r14c, S had no final database, and sign-off, the gate-level bench,
+equivalence, crossings, power, static IR, DRC and LVS, the clock report on
+extracted wires, the scan shift and reset simulations, ``make check-slot-s``,
+``make sources-s``, the spare map, the layout picture and ``make handoff-s``
+had not been run on it. All of them ran on r14c's database (see below). The
+slot list and the IR feed points had been compared by hand on trial 2's
+tree-stage database with ``scripts/slot.py`` and ``scripts/power_sources.py``;
+the slot comparison was seen to fail on a copy with ``scan_en`` moved one
+track (``tests/slot/move_pin.tcl``).
+
+Run r13 and its continuation to sign-off
+----------------------------------------
+
+Run r13 (``make -j3 signoff-s THREADS=8``, clean clone at f3b7abd) took 68
+minutes, with a peak of 21.8 GB, to stop in the first round of the ECO's
+route:
+
+* global route: func setup at SS WNS -11.5 ps, TNS -122.5 ps, hold +9.9 ps,
+  as in r12;
+* detailed route: 29.5 minutes, markers 15,870 after the first pass (r9
+  15,669, r11 15,850), then 1,795, 1,015, 7 and none; peak 21.3 GB;
+* timing ECO, the flow's two-corner view on extracted wires: func setup at
+  SS -4.4 to +4.0 ps, hold at FF -1.1 to +6.7 ps, 38 nets to route;
+* the ECO's route: at the end of the router's first pass (339 markers at
+  90%) it stopped with ``[ERROR DRT-1231] Pin
+  u_filter_pass.u_kernel_select.next_coefficients\[150\]_reg/SE does not
+  have access point``, and the stage failed with that message, as written
+  in aca7d3e. The flop was neither moved nor reconnected by the ECO (same
+  cell and location in ``5_2_route.odb`` and ``5_3_eco_placed.odb``, none
+  of its nets open), and its SE pin keeps a preferred access point in both
+  databases. This is very likely r11's silent failure too, which left only
+  the missing marker report.
+
+Cause, read from the router's source and not traced in a debugger: in its
+incremental mode the router takes the pins of an already routed net from
+where that net's wires meet the pin, and then keeps only those of the pin's
+access points that lie inside the worker's box; a worker whose box cuts the
+SE pin's 1 um M2 bar where the scan enable net's wire lands, with both ends'
+access points outside, has none left and stops. Running pin access again on
+the whole design (commit ce678c4, rerun in r13's folder from the ECO on,
+named r14 below) stopped on the same pin in the same way, after 3 minutes of
+pin access.
+
+From commit b51303a the ECO's route runs each attempt in a process of its
+own, and when the router stops on DRT-1231 it runs again from the same
+database with that pin's net among the open nets, so that the net is routed
+afresh from its guides, as in the detailed route stage, and is read by the
+route checker with the rest (at most four attempts; any other failure, or
+the same pin twice, fails the stage). It was seen to fail as required on a
+missing source database ("attempt 1 failed").
+
+Runs r14, r14b and r14c: r13's folder from the ECO on
+-----------------------------------------------------
+
+Each was ``make -j3 signoff-s THREADS=8`` in r13's clone and build folder,
+after pulling the commit named, so each redid only the stages whose inputs
+changed:
+
+=====  =======  ===========  ===================================================
+run    commit   ended        outcome
+=====  =======  ===========  ===================================================
+r14    ce678c4  18:19 UTC    pin access again: DRT-1231 on the same pin
+r14b   b51303a  19:41 UTC    ECO route clean at attempt 3, final stage done;
+                             the checks stopped at the spare map
+r14c   8249e74  20:28 UTC    checks done; SIGNOFF PASS (``--record``)
+=====  =======  ===========  ===================================================
+
+The ECO's route in r14b: attempt 1 stopped on the SE pin as in r13; attempt 2,
+with the scan enable net ``net15278`` routed afresh, passed the first pass
+(424 markers) and stopped in the second on
+``u_field_pass.u_field_lines.u_lines.rdata\[8\]_reg/SI`` (net ``_08563_``);
+attempt 3, with both nets afresh, went 424, 176, 162, 2, 2 and no markers,
+with 70 other nets rerouted and none left without wires. The route checker
+then read 119 tiles around 110 nets: 421 markers, none naming a changed net,
+so the stage ended in its first round. Each attempt took about 12 minutes.
+
+The checks of r14b stopped at S's spare map: B's ``eco/spare_map.py`` writes
+the map and then fails with "no spare cell is in use", which is S's state.
+From 8249e74 S's rule passes on that exact last line with both files
+written, and fails on any other failure (a missing database fails it). B's
+rule and script are unchanged.
+
+r14c then ran the checks (``check-cells``, ``test-scan``, slot, sources,
+reset, spares, paths) and ``signoff run --record`` in 17 minutes with a peak
+of 8.6 GB::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  slack        69 of 69 items passed, 221 s
+    PASS  clocks       24 of 24 items passed, 430 s
+    PASS  power        4 of 4 items passed, 495 s
+    PASS  ir           2 of 2 items passed, 582 s
+    PASS  routing      6 of 6 items passed, 674 s
+    PASS  gatesim      24 of 24 items passed, 676 s
+    PASS  drc          3 of 3 items passed, 751 s
+    PASS  mutants      2 of 2 items passed, 820 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS uppingham_s: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Then ``signoff run signoff/uppingham_s.toml -D out=build/uppingham_s -j 6
+--release --out build/signoff_release_s`` on the same database, in the same
+clone, ended at 20:54 UTC::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 1013 s
+    PASS  mutants      2 of 2 items passed, 1081 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS uppingham_s: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``runs/signoff.csv`` holds the 16 figures that the ``--record`` run wrote.
+
+This verdict is for a database built by four ``make`` calls at four commits
+in one folder, not by one clean run (review case W4); run r15 below is that
+clean run.
+
+S's figures on the signed-off database
+--------------------------------------
+
+From sign-off's figures of r14c, ``make report-clock CLOCK_STAGE=6_final``,
+``make check-cells``, ``make report-hold-cells`` and
+``scripts/power_split.py`` on sign-off's power folder, all on the same
+``6_final.odb``:
+
+=======================================  =========================  ==========================
+figure                                   S (r13 to r14c)            A 1.1 (r8, final)
+=======================================  =========================  ==========================
+func setup at SS / TT / FF               +3.0 / +78.9 / +118.4 ps   +10.2 / +137.2 / +201.9 ps
+func hold at SS / TT / FF                +21.0 / +13.0 / +6.5 ps    +29.7 / +16.7 / +6.7 ps
+capture and shift setup at SS            +5,630.9 ps                not listed here
+cells at global placement                8,462 um² (55.37%)         8,628 um² (56.46%)
+final cell area                          9,544.9 um²                9,317.8 um²
+spares                                   198.1 um², 2.08%, 146 of   201.9 um², 2.17%, 149 of
+                                         209 groups over the array  213 groups over the array
+SLVT share                               2.38% (1,544 of 64,954)    0.56% (361 of 64,007)
+HB hold cells                            3,010                      2,687
+``core_clk`` skew / insertion at SS      38.7 / 310.2 ps            45.6 / 307.5 ps
+``core_clk`` skew / insertion at TT      29.7 / 231.5 ps            36.4 / 229.7 ps
+clock slew at TT                         25.9 ps                    26.6 ps
+port registers from the mean, SS         15.1 ps (window 41.7 ps)   10.7 ps
+sign-off's own skew figure               34.2 ps                    38.7 ps
+power on the workload, TT                62.12 mW                   57.26 mW
+static IR, worst rail                    1.28% (8.9 mV)             1.17% (8.2 mV)
+DRC, LVS, routing, crossings             3/3, 7/7, 6/6, 9/9         3/3, 7/7, 6/6, 9/9
+=======================================  =========================  ==========================
+
+Power split (``scripts/power_split.py``, sign-off's workload at TT, mW): clock
+tree buffers 10.05, clock tree dummy loads 1.66, SRAM clock buffers 0.31, hold
+cells 0.05, scan flops 12.51, other cells 4.76, SRAM switching 0.02, the
+twelve SRAMs at 2.73 mW each 32.76; SLVT leakage 0.021 of the cells' 0.107 mW
+leakage. HB cells by class: SRAM input 1,252, flop to flop across leaves
+607, flop to flop in a leaf 5, scan 1,079, reset 4, input port 63.
+
+The worst func setup path at SS on the final database is +2.97 ps, a control
+path from ``u_core_regs.cfg_width_blocks[0]_reg`` into
+``u_field_pass.u_orient_smooth.map_wdata`` (17 of the twenty worst are
+control, 3 ports; ``build/uppingham_s/reports/paths_6_final.txt``).
+
+Run r15: the clean run at the fixed commit
+------------------------------------------
+
+Run r15 is ``make -j3 signoff-s THREADS=8`` from an empty build folder in a
+clean clone at commit 8249e74, with the locked files beside the clone,
+started at 20:11 UTC. Its progress at the time of this record is below.
