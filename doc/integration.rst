@@ -122,7 +122,7 @@ figure                   stepping A                                stepping B
 =======================  ========================================  ========================================
 static IR, VDD           1.12% (7.8 mV), run r3                    1.12% (7.8 mV), B on r3
 static IR, VSS           1.17% (8.2 mV), run r3                    1.17% (8.2 mV), B on r3
-workload power at TT     57.3 mW (estimate), run r3                57.3 mW (estimate), B on r3
+workload power at TT     57.3 mW (estimate), run r3                57.62.12 mW, 32.76 mW of it SRAM
 of which SRAMs           30.0 mW (estimate, 2.5 mW a macro)        30.0 mW (estimate, 2.5 mW a macro)
 =======================  ========================================  ========================================
 
@@ -273,10 +273,10 @@ item                           A 1.1 and B 1.1                        S (release
 ``core_clk`` in ``func``       909 ps (1.1 GHz)                       833 ps (1.2 GHz)
 ``ring_clk``, test modes       4.0 ns; 10 ns                          as A
 port budgets                   400, 450 and 1,600 ps                  as A, in absolute time
-mean clock insertion at SS     307.5 ps                               339.4 ps on the tree stage (estimate)
-port registers from the mean   10.7 ps at SS                          9.9 ps on the tree stage (estimate)
-workload power at TT           57.26 mW (A), 30.0 mW of it SRAM       not measured yet (aim 64 mW)
-static IR, worst rail          1.17%                                  not measured yet
+mean clock insertion at SS     307.5 ps                               310.2 ps
+port registers from the mean   10.7 ps at SS                          15.1 ps at SS
+workload power at TT           57.26 mW (A), 30.0 mW of it SRAM       62.12 mW, 32.76 mW of it SRAM
+static IR, worst rail          1.17%                                  1.28%
 SRAM power basis               2.5 mW a macro                         2.73 mW a macro
 =============================  =====================================  =====================================
 
@@ -291,8 +291,8 @@ SRAM power basis               2.5 mW a macro                         2.73 mW a 
 - S's scan chains have the same ports and eight chains, seven on
   ``core_clk`` and one on ``ring_clk``, but their own flops and order, since
   S is a different netlist. A test program must be generated from S's own
-  list, ``scan_chains.txt`` in S's hand-off. No list of S is kept yet,
-  because S has no final database at this release (see below).
+  list, ``scan_chains.txt`` in S's hand-off, kept in the repository as
+  ``doc/scan_chains/release_1.2_s.txt``.
 - S's views come from ``make handoff-s`` in ``build/uppingham_s``: GDS, LEF,
   Liberty for SS, TT and FF (one corner a session), netlist, SPEF, the SDC of
   each mode, the scan chain list, the spare map and the layout picture. The
@@ -300,6 +300,6 @@ SRAM power basis               2.5 mW a macro                         2.73 mW a 
 - S has spares of its own (``spare_map.csv``) for a later metal-only
   change. None is used in S.
 
-S is not signed off at release 1.2, and no hand-off view of S has been made.
-The figures above come from S's stages before its final database
-(``runs/speed_s.rst``), and the chip must not be timed or powered on them.
+S's figures above come from sign-off's ``--record`` run and the clock report
+on S's signed-off final database (runs r13 to r14c in ``runs/speed_s.rst``),
+and its hand-off views from ``make handoff-s`` on that database.

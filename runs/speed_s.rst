@@ -562,6 +562,14 @@ clone, ended at 20:54 UTC::
 
 ``runs/signoff.csv`` holds the 16 figures that the ``--record`` run wrote.
 
+``make handoff-s THREADS=4`` then ran on the same database in the same clone
+(ended 21:00 UTC) and wrote ``build/uppingham_s/handoff/``: GDS (90.9 MB),
+LEF, Liberty for SS, TT and FF (one corner an OpenROAD session), netlist,
+SPEF, the SDC of func, capture and shift, the scan chain list (8 chains,
+10,435 flops; kept as ``doc/scan_chains/release_1.2_s.txt``), the spare map
+and the layout picture (kept as ``runs/uppingham_s_spares.png`` and
+``runs/uppingham_s_layout.png``).
+
 This verdict is for a database built by four ``make`` calls at four commits
 in one folder, not by one clean run (review case W4); run r15 below is that
 clean run.

@@ -3,9 +3,9 @@ Scan chain orders
 
 Each file lists the eight chains of one release in shift order, with each
 chain's ports, length and the polarity at ``scan_out``, one flop a line from
-``scan_in`` on. Instance names are spelled as in the DEF. Both files are
+``scan_in`` on. Instance names are spelled as in the DEF. Every file is
 written by ``scripts/scan_chain_list.py``, the script that ``make handoff``
-runs on each stepping's final database.
+and ``make handoff-s`` run on each final database.
 
 - ``release_1.0.txt`` was traced from the detailed placement
   (``3_6_detail.odb``) of run r4. Every stage up to that point has the same
@@ -18,3 +18,7 @@ runs on each stepping's final database.
   line, which names the database.
   Stepping B of each release has the same order as its A, since B rewires no
   chain.
+- ``release_1.2_s.txt`` is speed grade S's own order (eight chains, 10,435
+  flops), written by ``make handoff-s`` from the signed-off final database of
+  runs r13 to r14c. S is a netlist of its own, so its order differs from A's
+  and B's.
