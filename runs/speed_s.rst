@@ -529,8 +529,8 @@ so the stage ended in its first round. Each attempt took about 12 minutes.
 The checks of r14b stopped at S's spare map: B's ``eco/spare_map.py`` writes
 the map and then fails with "no spare cell is in use", which is S's state.
 From 8249e74 S's rule passes on that exact last line with both files
-written, and fails on any other failure (a missing database fails it). B's
-rule and script are unchanged.
+written, and fails on any other failure: the rule's commands, run by hand
+on a missing database, failed. B's rule and script are unchanged.
 
 r14c then ran the checks (``check-cells``, ``test-scan``, slot, sources,
 reset, spares, paths) and ``signoff run --record`` in 17 minutes with a peak
