@@ -303,7 +303,8 @@ record).
        route of the timing ECO's nets; r12 was lost with its machine; r13's
        folder reached SIGNOFF PASS and ``--release`` after three more
        ``make`` calls from the ECO (r14 to r14c); r15, one clean run at the
-       fixed commit, as recorded in the speed grade S run record
+       release commit, failed sign-off's slack item by 2.5 ps of func setup
+       at SS on 11 endpoints (speed grade S run record)
 
 Checked without a fault
 -----------------------

@@ -132,6 +132,7 @@ r11: clean run, ECO route (s)              ECO route       lost      lost       
 r12: clean run with balancing (t)          global route    -11.5     -122.5     +9.9        not read   no     not read
 r13: clean run with balancing (u)          ECO route       +4.0 (o)  not read   +6.7 (o)    0          (u)    not read
 r14c: r13's folder to sign-off (v)         signed off      +2.97     0          +6.5        0          0      9,545
+r15: clean run at 8249e74 (w)              sign-off FAIL   -2.5      -17.0      not read    0          0      not read
 =========================================  ==============  ========  =========  ==========  =========  =====  ==========
 
 (m) Trial 3 is run r9 up to the global route: its databases are the same,
@@ -165,3 +166,7 @@ r14c: r13's folder to sign-off (v)         signed off      +2.97     0          
     third attempt, checks stopped at the spare map) and 8249e74 (r14c,
     SIGNOFF PASS with ``--record``). Sign-off's figures: setup at SS, hold at
     FF, final cell area.
+(w) Run r15, ``make -j3 signoff-s THREADS=8`` from an empty build folder in a
+    clean clone at commit 8249e74: every stage and check passed, the ECO's
+    route at its first attempt; sign-off failed its slack item on 11
+    endpoints (figures from sign-off's failure line).

@@ -621,4 +621,38 @@ Run r15: the clean run at the fixed commit
 
 Run r15 is ``make -j3 signoff-s THREADS=8`` from an empty build folder in a
 clean clone at commit 8249e74, with the locked files beside the clone,
-started at 20:11 UTC. Its progress at the time of this record is below.
+started at 20:11 UTC. Its stages through the timing ECO took 76 minutes:
+
+* global route as r12 and r13 (func setup at SS -11.5 ps, TNS -122.5 ps,
+  hold +9.9 ps);
+* detailed route 29.6 minutes, 15,894 markers after the first pass (r13
+  15,870; the tree stage's run-to-run difference again), none at the end;
+* timing ECO, its own two-corner view: func setup at SS -0.8 to +2.5 ps,
+  hold at FF -1.6 to +6.6 ps, 37 nets to route;
+* the ECO's route: clean at its first attempt (390, 173, 161, 2, 2 and no
+  markers; 70 other nets rerouted); the route checker read 112 tiles around
+  107 nets, 432 markers, 6 naming a changed net and none found again.
+
+The final stage and the checks passed, and sign-off failed one item::
+
+    FAIL  slack        68 of 69 items passed, 212 s
+            fail setup/func/SS: -0.002522 ns (at least 0),
+            u_core_regs.cfg_width_blocks[0]_reg/QN to
+            u_field_pass.u_orient_smooth.map_wdata[18]_reg/D;
+            11 of 21888 endpoints miss, by 0.01699 ns in all
+
+So the clean run at the release commit misses func setup at SS by 2.5 ps on
+11 endpoints, where the database of r13 to r14c, built from the same stage
+inputs up to its ECO, passed with +2.97 ps on the same path family
+(``u_core_regs.cfg_width_blocks[0]_reg`` into ``u_orient_smooth``'s
+``map_wdata``, 20 cells, 17 of the twenty worst paths). Two causes are read
+from the figures and not separated: the ECO judges its repair in its own
+view, which read +2.5 ps here and fell to -2.5 ps in sign-off's view after
+the route of its nets and of 70 neighbours; and the tree stage does not
+repeat, so each run starts its route from a slightly different tree. S's
+setup margin at SS is within the run-to-run spread of about 5 ps. Not tried
+for want of time: a setup margin in the ECO's target, or a repair of these
+endpoints by a scripted ECO on the routed database. ``cfg_width_blocks`` is
+a configuration register, and a multicycle path from it would need a proof
+or a bench assertion that it holds still while a frame runs; none is
+written.

@@ -22,7 +22,10 @@ for `uppingham_s` with `--record` and then with `--release` on the same
 database, built by run r13 from an empty build folder and carried on in the
 same folder from the timing ECO at commits ce678c4, b51303a and 8249e74
 (runs r14 to r14c, `runs/speed_s.rst`). The one clean run that review case
-W4 asks for is open: see "Speed grade S" under Status.
+W4 asks for is open: run r15, from an empty build folder at the release
+commit, failed sign-off's slack item by 2.5 ps of func setup at SS on 11
+endpoints, so S as committed does not rebuild to a signed-off database
+every time (see "Speed grade S" under Status).
 
 ![final routed layout of speed grade S, M2 to M7](runs/uppingham_s_layout.png)
 
@@ -44,7 +47,7 @@ B's to that of r7 (`runs/release_1_1.rst`).
 |---|---|---|---|---|---|
 | 1.0 | commit 1776623 | r3, `make -j2 signoff THREADS=8` at commit 90f451d, whose stages are those of 1776623 | first release of both steppings | HB cells 5,930; cell area 9,648.3 um²; power 57.34 mW; skew 57.6 ps and insertion 307.8 ps at SS; func setup at SS +7.5 ps, hold at FF +8.3 ps | `git checkout 1776623`, empty `build/`, `make -j2 signoff THREADS=8` |
 | 1.1 | commit 1b2e970 | r8: `make -j2 signoff THREADS=8` from an empty build folder in a clean clone at 905694a, then `signoff run --release` on both databases (runs r4 to r7 before it found and fixed the ECO's misses) | scan chains restitched by clock leaf in the tree stage; SRAM clock buffers hung where each pin arrives nearest the registers' mean; every repair stage reads its parasitics before its constraints; the timing ECO repairs slew on the extracted wires and checks corner spacing around the nets it routes | HB cells 5,930 to 2,687; cell area 9,648.3 to 9,317.8 um²; power 57.34 to 57.26 mW; `core_clk` skew at SS 57.6 to 45.6 ps, insertion 307.8 to 307.5 ps; func setup at SS +7.5 to +10.2 ps, hold at FF +8.3 to +6.7 ps | `git checkout 1b2e970` (or a later commit of this release), empty `build/`, `make -j2 signoff THREADS=8` |
-| 1.2 | S: commit 8249e74 (A and B as 1.1) | r9: `make signoff-s THREADS=8` from an empty build folder in a clean clone at aa22117, stopped at the timing ECO's held-net route; r10: `make -j3 signoff-s THREADS=8` at c1e2d37 in r9's folder from the timing ECO on; r11: `make -j3 signoff-s THREADS=8` from an empty build folder in a clean clone at 25c532f, stopped in the ECO's route; r12: the same at aca7d3e, lost in detailed route with its machine; r13: the same at f3b7abd, stopped in the ECO's route on DRT-1231; r14, r14b, r14c: r13's folder from the timing ECO at ce678c4, b51303a and 8249e74, SIGNOFF PASS with `--record`, then `signoff run --release` on the same database (29 passed); r15: `make -j3 signoff-s THREADS=8` from an empty build folder in a clean clone at 8249e74 | speed grade S added: B's function at 833 ps on A's outline, pins and straps, with S's own patch (`block_finish` multiplicand registered a phase ahead), S's own constraints, floorplan, pins, global placement, clock balancing after A's tree, timing ECO and route of the ECO's nets with retries on pins without access points | S: func setup at SS +2.97 ps, hold at FF +6.5 ps; `core_clk` skew at SS 38.7 ps, insertion 310.2 ps; HB cells 3,010; cell area 9,544.9 um²; power 62.12 mW; SLVT 2.38% | `git checkout` the release commit, empty `build/`, `make signoff-s THREADS=8` |
+| 1.2 | S: commit 8249e74 (A and B as 1.1) | r9: `make signoff-s THREADS=8` from an empty build folder in a clean clone at aa22117, stopped at the timing ECO's held-net route; r10: `make -j3 signoff-s THREADS=8` at c1e2d37 in r9's folder from the timing ECO on; r11: `make -j3 signoff-s THREADS=8` from an empty build folder in a clean clone at 25c532f, stopped in the ECO's route; r12: the same at aca7d3e, lost in detailed route with its machine; r13: the same at f3b7abd, stopped in the ECO's route on DRT-1231; r14, r14b, r14c: r13's folder from the timing ECO at ce678c4, b51303a and 8249e74, SIGNOFF PASS with `--record`, then `signoff run --release` on the same database (29 passed); r15: `make -j3 signoff-s THREADS=8` from an empty build folder in a clean clone at 8249e74, every stage and check passed, sign-off failed slack (func setup at SS -2.5 ps, 11 endpoints) | speed grade S added: B's function at 833 ps on A's outline, pins and straps, with S's own patch (`block_finish` multiplicand registered a phase ahead), S's own constraints, floorplan, pins, global placement, clock balancing after A's tree, timing ECO and route of the ECO's nets with retries on pins without access points | S: func setup at SS +2.97 ps, hold at FF +6.5 ps; `core_clk` skew at SS 38.7 ps, insertion 310.2 ps; HB cells 3,010; cell area 9,544.9 um²; power 62.12 mW; SLVT 2.38% | `git checkout` the release commit, empty `build/`, `make signoff-s THREADS=8` |
 
 A 1.1 is a new base-layer revision of A: the restitched chains and the
 removed hold cells move cells on every layer, so A 1.1 and A 1.0 share no
@@ -151,11 +154,17 @@ Done at this commit for S (`runs/speed_s.rst`):
 Open for S:
 
 - The clean run (W4): no single `make signoff-s` from an empty build folder
-  has yet reached sign-off at one commit. r9 and r11 stopped in the ECO's
+  has passed sign-off at one commit. r9 and r11 stopped in the ECO's
   route, r12 was lost with its machine, and r13 stopped in the ECO's route
   before its fix and was carried on in its folder. Run r15, from an empty
-  build folder at 8249e74, is recorded in `runs/speed_s.rst` as far as it
-  had gone.
+  build folder at 8249e74, ran through every stage and check and failed
+  sign-off's slack item: func setup at SS -2.5 ps on 11 endpoints, from
+  `u_core_regs.cfg_width_blocks[0]_reg` into `u_orient_smooth`'s `map_wdata`
+  (r14c passed on the same path family at +2.97 ps). The timing ECO had
+  read +2.5 ps in its own view; S's setup margin at SS is inside the
+  run-to-run spread of about 5 ps. Next levers, not tried: a setup margin in
+  the ECO's target, or a scripted repair of these endpoints on the routed
+  database.
 - S's tree stage does not repeat byte for byte between runs with the same
   inputs and thread count (116 bytes differ between r9 and r11), so the
   detailed route's markers and the ECO route's failing pins differ from run
