@@ -641,6 +641,16 @@ The final stage and the checks passed, and sign-off failed one item::
             u_field_pass.u_orient_smooth.map_wdata[18]_reg/D;
             11 of 21888 endpoints miss, by 0.01699 ns in all
 
+Its verdict, after 1 hour 45 minutes with a peak of 21.8 GB::
+
+    SIGNOFF FAIL uppingham_s (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other item passed (lock, DRC, LVS, routing, clocks, power, IR, bench,
+gate-level runs, equivalence, mutants among them). Sign-off's figures of r15
+against r14c: func setup at TT +80.0 / +78.9 ps, at FF +117.1 / +118.4 ps;
+hold at FF +6.6 / +6.5 ps; power 62.12 / 62.12 mW; cell area 9,544.9 um² in
+both; skew 33.9 / 34.2 ps; IR 1.28% in both.
+
 So the clean run at the release commit misses func setup at SS by 2.5 ps on
 11 endpoints, where the database of r13 to r14c, built from the same stage
 inputs up to its ECO, passed with +2.97 ps on the same path family
