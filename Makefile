@@ -58,7 +58,13 @@ test-model:
 test-units:
 	tests/unit/orient_smooth/run.sh
 	tests/unit/control/run.sh
+	tests/unit/core_reset/run.sh
 	tests/reset_x/run.sh
+
+# The ring bridge without its wait for core_released must fail the core reset bench (status 1)
+.PHONY: test-core-reset-bad
+test-core-reset-bad:
+	tests/unit/core_reset/run.sh bad; test $$? -eq 1
 
 # Monitors bound into the map readers and kernel banks, on both steppings
 .PHONY: test-probes test-probes-bad

@@ -398,6 +398,8 @@ module uppingham #(
   ring_cdc u_ring_cdc (
     .ring_clk          (ring_clk),
     .ring_rst_n        (ring_reset_n),
+    .core_rst_n        (core_rst_n),
+    .test_mode         (test_mode),
     .consume           (consume),
     .consume_write     (consume_write),
     .consume_addr      (consume_addr),

@@ -64,24 +64,24 @@ reason = "scan chains are stitched by location after placement; the RTL ties sca
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each clearing only the first stage of the reset synchronizer of its own domain"
+reason = "asynchronous reset pins, each clearing only first stages of reset synchronizers: ring_rst_n that of the ring domain, core_rst_n that of the core domain and the one through which the ring side sees a core reset"
 
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["capture", "shift"]
-reason = "test_mode hands each reset pin straight to its domain's logic, where the test SDC times it as a synchronous input"
+reason = "test_mode hands each reset pin straight to the logic that it resets, and core_rst_n also to the ring side's view of the core, where the test SDC times it as a synchronous input"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset_sync.second_stage_n_reg", "u_ring_cdc.request_reg", "u_ring_cdc.core_active_reg", "u_ring_cdc.core_ack_reg"]
-reason = "level handshake of the ring bridge, and the core reset state seen from the ring, each through a two-stage synchronizer"
+from = ["u_ring_cdc.request_reg", "u_ring_cdc.core_active_reg", "u_ring_cdc.core_ack_reg", "u_ring_cdc.core_released_reg"]
+reason = "level handshake of the ring bridge, and the ring side's release of the core after a core reset, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_cdc.hold_write_reg", "u_ring_cdc.hold_wdata[*]_reg", "u_ring_cdc.answer_addr[*]_reg"]
 to = ["u_ring_cdc.req_write_reg", "u_ring_cdc.req_wdata[*]_reg", "u_ring_cdc.req_addr[*]_reg"]
-reason = "request fields are held from before the request level changes until the acknowledge returns, and the core side loads them on the synchronized request"
+reason = "request fields are loaded with the consumed request and held until its answer leaves, the request level rises with them or later and falls before they change, and the core side loads them only on the synchronized level after it has seen core_released fall and rise since its own reset"
 
 [[crossing]]
 scheme = "qualified"

@@ -139,10 +139,13 @@ if {$slew_misses || $cap_misses} {
 }
 
 # FUNC REPAIR
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $::env(ECO_HOLD_MARGIN)} {
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+# Setup is repaired to 6 ps in this view. In run r15 this view read +2.5 ps after the repair and
+# sign-off read -2.5 ps on the same endpoints once the changed nets were routed again.
+set setup_target 6
+if {[sta::worst_slack -max] < $setup_target || [sta::worst_slack -min] < $::env(ECO_HOLD_MARGIN)} {
+  repair_timing -setup -setup_margin $setup_target -repair_tns 100
   unset_dont_use $::env(HOLD_CELLS)
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $setup_target
   set_dont_use $::env(HOLD_CELLS)
 }
 

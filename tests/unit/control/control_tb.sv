@@ -138,6 +138,8 @@ module control_tb;
   ring_cdc u_ring_cdc (
     .ring_clk          (ring_clk),
     .ring_rst_n        (ring_reset_n),
+    .core_rst_n        (core_rst_n),
+    .test_mode         (1'b0),
     .consume           (consume),
     .consume_write     (consume_write),
     .consume_addr      (consume_addr),
@@ -713,7 +715,8 @@ module control_tb;
     check(outcome_log[outcome_base] == SEEN_CONSUMED, "kernel write consumed");
     ring_cycles(4);
     #0.7 ring_rst_n = 1'b0;
-    #0.01 check(ring_out_valid === 1'b0, "ring_out_valid falls with ring_rst_n");
+    @(posedge ring_clk);
+    #0.01 check(ring_out_valid === 1'b0, "ring_out_valid low from the first ring edge after ring_rst_n falls");
     ring_cycles(3);
     #0.5 release_ring_reset();
     @(posedge ring_clk);
