@@ -169,17 +169,17 @@ check-cells-bad: $(OUT)/6_final.odb
 	$(OPENROAD) $(OUT)/bad_spare/move_spare.tcl > $(LOG)/check_cells_bad.log 2>&1
 	! $(PYTHON_DB) scripts/check_cells.py $(OUT)/bad_spare/6_final.odb 2>&1 | tee -a $(LOG)/check_cells_bad.log
 
-# A's and B's stages must sign exactly as they did for release 1.1, whose reference was written at
-# the commit of run r8
+# A's and B's stages must sign exactly as they did for release 1.3, whose reference was written at
+# the commit of runs r16 and r17
 .PHONY: check-signatures check-signatures-bad
-SIGNATURES_R8 := runs/signatures_r8.txt
+SIGNATURES_REF := runs/signatures_r16.txt
 SIGNATURE_DIR ?= build/signatures
 check-signatures:
 	mkdir -p $(SIGNATURE_DIR)
 	python3 scripts/stage_signatures.py > $(SIGNATURE_DIR)/uppingham.txt
-	diff <(tail -n +2 $(SIGNATURES_R8)) $(SIGNATURE_DIR)/uppingham.txt
+	diff <(tail -n +2 $(SIGNATURES_REF)) $(SIGNATURE_DIR)/uppingham.txt
 
-# The committed files with the last byte of flow/repair.tcl changed must differ from r8 in that file alone
+# The committed files with the last byte of flow/repair.tcl changed must differ from the reference in that file alone
 check-signatures-bad:
 	rm -rf $(SIGNATURE_DIR)/bad
 	mkdir -p $(SIGNATURE_DIR)/bad/tree
@@ -188,7 +188,7 @@ check-signatures-bad:
 	printf ' ' >> $(SIGNATURE_DIR)/bad/tree/flow/repair.tcl
 	! cmp -s flow/repair.tcl $(SIGNATURE_DIR)/bad/tree/flow/repair.tcl
 	python3 scripts/stage_signatures.py $(SIGNATURE_DIR)/bad/tree > $(SIGNATURE_DIR)/bad/uppingham.txt
-	! diff <(tail -n +2 $(SIGNATURES_R8)) $(SIGNATURE_DIR)/bad/uppingham.txt | tee $(SIGNATURE_DIR)/bad/diff.txt
+	! diff <(tail -n +2 $(SIGNATURES_REF)) $(SIGNATURE_DIR)/bad/uppingham.txt | tee $(SIGNATURE_DIR)/bad/diff.txt
 	grep -q ' flow/repair.tcl$$' $(SIGNATURE_DIR)/bad/diff.txt
 	! grep '^[<>]' $(SIGNATURE_DIR)/bad/diff.txt | grep -v ' flow/repair.tcl$$'
 
