@@ -64,8 +64,8 @@ Findings
        in the first ring cycle after release meets a node still in reset.
      - medium
      - ``pxa_tready``, ``pxb_tready`` and ``mn_tvalid`` are gated by the
-       asynchronously cleared first stage of the core reset synchronizer.
-       Flits are dropped during a ring reset and for two ring cycles after,
+       core reset synchronizer's output, which is low from the first
+       ``core_clk`` edge after ``core_rst_n`` falls. Flits are dropped during a ring reset and for two ring cycles after,
        and the ring master waits four ring cycles after release.
      - ``+test=core_reset``, ``+test=ring_reset``
      - passes
@@ -305,6 +305,41 @@ record).
        ``make`` calls from the ECO (r14 to r14c); r15, one clean run at the
        release commit, failed sign-off's slack item by 2.5 ps of func setup
        at SS on 11 endpoints (speed grade S run record)
+
+Release 1.3 review
+------------------
+
+Release 1.3 changes the ring bridge, and with it the layout of every part. Its
+case is answered by the top-level testbench, by a bench of the bridge alone
+and by the clean runs of the release (the release 1.3 run record).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - id
+     - case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - C1
+     - A CTRL write of 1 is consumed, and ``core_rst_n`` falls for four
+       ``core_clk`` cycles 0 to 16 cycles later, with the ring full so that
+       the answer waits for a slot. The ring half keeps its request level
+       until the answer leaves and may never sample so short a reset, so the
+       core takes the old request again after the reset. CTRL reads 1, and
+       the block runs with the reset configuration.
+     - high
+     - The ring half sees every core reset through a reset synchronizer
+       that ``core_rst_n`` clears directly, drops the request level and ends
+       the held request with an error response. The core half takes no
+       request after its reset until ``core_released`` has fallen and risen
+       again.
+     - ``+test=core_reset``, ``tests/unit/core_reset/run.sh`` (random ring
+       traffic against about 1,000 random core resets a run, at 909 and 833
+       ps) and ``make test-core-reset-bad``
+     - passes on the RTL of A, B and S; the bad copy fails
 
 Checked without a fault
 -----------------------

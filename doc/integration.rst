@@ -30,7 +30,9 @@ port           ``func``            capture, shift   source
 =============  ==================  ===============  ==============================================
 
 The two clocks are asynchronous to each other, and the block has no clock
-output. The pixel and minutiae streams are timed on ``core_clk`` and the ring
+output. ``ring_clk`` may stop while ``core_clk`` runs, when no ring request to
+this node is in progress. Frames go on, and register access resumes when it
+runs again. The pixel and minutiae streams are timed on ``core_clk`` and the ring
 ports on ``ring_clk``, so the chip logic on each side of a port must run on
 the same clock as the block. Port budgets count from the mean clock arrival
 at the block's port registers.
@@ -51,10 +53,14 @@ domain.
   rises. The stream handshakes (``pxa_tready``, ``pxb_tready``,
   ``mn_tvalid``) are low from the first ``core_clk`` edge after
   ``core_rst_n`` falls until then.
-- The ring keeps working through a core reset. Requests to this node are
-  answered at once with an error response until the core's release has
-  crossed into the ring domain, two to three ring cycles after the core leaves
-  reset.
+- The ring keeps working through a core reset, and sees it through a
+  synchronizer whose first stage ``core_rst_n`` clears directly, so the four
+  ``core_clk`` cycles above are enough on the ring side as well. Requests to
+  this node are answered at once with an error response from the first or
+  second ``ring_clk`` edge after ``core_rst_n`` falls until the second
+  ``ring_clk`` edge after it rises. A request in progress when the reset comes
+  gets an error response, or its normal response if that has already left,
+  and is never carried out after the reset.
 - The core keeps processing through a ring reset. Flits that reach this node,
   including those for other nodes, are dropped from the first ``ring_clk``
   edge after ``ring_rst_n`` falls until two ring cycles after its release.
@@ -146,7 +152,7 @@ Scan and test
 -------------
 
 ``scan_en`` and ``test_mode`` must be held at 0 in functional mode. In test,
-``test_mode`` = 1 bypasses both reset synchronizers, so the reset pins drive
+``test_mode`` = 1 bypasses every reset synchronizer, so the reset pins drive
 the logic's reset directly, and ``scan_en`` = 1 shifts the chains and enables
 every clock gate.
 

@@ -48,8 +48,8 @@ port                   dir   bits  clock       use
 =====================  ====  ====  ==========  ==================================================
 
 Every port is registered inside the block, and no path runs from an input to
-an output. The top module has one parameter, ``NODE_ID`` (4 bits, default 6),
-the ring address of the node.
+an output. The top module has two parameters, ``NODE_ID`` (4 bits, default 6),
+the ring address of the node, and ``KERNEL_W`` (7), the Gabor kernel width.
 
 Pixel streams
 ~~~~~~~~~~~~~
@@ -62,7 +62,7 @@ Each stream must carry the frames in the same order, each frame complete,
 two streams are independent, and the sender must not make one wait for the
 other.
 
-``pxa_tready`` is low while the block is not running and idle, while the
+``pxa_tready`` is low between frames while the block is not running, while the
 field pass waits for a map buffer (see the specification), between frames
 until the pass reaches a row start, and while the core is in reset.
 ``pxb_tready`` is low while the filter pass waits for the map of its next
@@ -75,9 +75,10 @@ Minutiae stream
 ``mn`` follows AXI4-Stream: ``mn_tdata`` and ``mn_tlast`` hold while
 ``mn_tvalid`` is high and ``mn_tready`` is low. The record format is given in
 the specification (Minutiae). Records of a frame come in raster order, then
-the frame's trailer with ``mn_tlast`` set. When the 256-entry FIFO has no room,
-a record is dropped and is not counted in the trailer. A trailer is never
-dropped.
+the frame's trailer with ``mn_tlast`` set. The block holds up to 260 records
+(the 256-entry FIFO and its staging registers). A record that arrives while
+260 are held is dropped, also in a cycle in which one leaves on ``mn``, and is
+not counted in the trailer. A trailer is never dropped.
 
 Register ring
 -------------
@@ -108,13 +109,16 @@ node is consumed, and its slot leaves empty, except as follows:
 - a reserved request (op 2 or 3) is answered in its own slot with an error
   response.
 
+An error response takes precedence over a busy response.
+
 A consumed request goes to the core through ``ring_cdc``. Its response enters
 the first empty slot that passes the node after the core has answered. At most
 one request to this node is in progress at a time, so a master that sends
 several requests in a row receives busy responses for all but the first.
 
 A request that meets a core reset gets either its normal or an error
-response, and a write in it may or may not have taken effect.
+response. A write in it may land before the reset, which clears it, and never
+lands after it.
 
 After ``ring_rst_n`` is released, the node drops flits for two ring cycles.
 The ring master must send its first flit at least four ring cycles after
@@ -142,7 +146,8 @@ address       name          reset     fields
 0x400-0x7FF   ``KERNEL``    none      kernel k word w at 0x400 + 16 k + w
 ============  ============  ========  ======================================================
 
-Reset values are in hexadecimal. Unused bits read 0.
+Reset values are in hexadecimal. Unused bits read 0. Writes to ``ID`` and
+``STATUS`` are ignored.
 
 ``FRAME``. A write with WIDTH outside 2 to 32 or HEIGHT outside 1 to 32 is
 dropped and sets CONFIG_ERR. The value takes effect at the next start.
@@ -163,7 +168,8 @@ W = 32. When ``mn_tready`` holds the trailer back past the end of the blank
 steps, BUSY falls one cycle after the trailer leaves. A start pending in
 ``CTRL`` takes place at the edge after BUSY falls, and ``pxa_tready`` rises at
 the edge after that. If ENABLE is cleared after the block has gone idle, BUSY
-falls one cycle after the write is executed.
+falls one cycle after the write is executed. A pixel dropped between frames on
+``pxa`` at edge J holds BUSY at 1 until edge J + W + 1.
 
 ``KERNEL``. Words 0 to 7 of kernel k are bits 32w+31:32w of its bank 0 line,
 words 8 to 15 those of its bank 1 line. A write is a read-modify-write of the
@@ -178,14 +184,14 @@ case                                              outcome
 ================================================  ==========================================================
 ring request while the core is in reset           error response at once, nothing executed
 second request while one is in progress           busy response, not executed
-request when the core reset asserts mid-access    normal or error response; a write may or may not land
+request when the core reset asserts mid-access    normal or error response; a write may land before the reset, which clears it, and never lands after it
 response pending across a ring reset              discarded; the next request waits for the core to be idle
 ``CTRL`` write of 1 while running                 no effect, normal response
 ``CTRL`` write of 1 while draining                pending until BUSY falls; a later 0 cancels it
 ``CTRL`` write of 0 while running                 stop: frames in flight finish at the old size
 kernel write or read while busy                   dropped (read returns 0), KERNEL_ERR set
 sticky bit set in the cycle of its clearing read  read returns the old value, the bit stays set
-FIFO full when a record arrives                   record dropped, not counted
+260 records held when a record arrives            record dropped, not counted, also when one leaves on ``mn``
 FIFO full when a trailer arrives                  trailer waits; records behind it are dropped; the
                                                   filter pass holds frame n+2's first pixel
 field pass needs a map buffer still being read    field pass stops (blank steps too) until it is freed

@@ -109,8 +109,8 @@ Block statistics. From the five sums of a block:
 Smoothing. For each block (R, C), ``X`` and ``Y`` are the sums of ``vc`` and
 ``vs`` over the blocks (R+i, C+j), i and j in -1, 0, 1, that lie inside the
 frame (12-bit signed). The orientation ``theta`` is the angle of (X, Y) in 256
-steps over 360 degrees, which is the gradient direction in 256 steps over 180
-degrees::
+steps over 360 degrees, rounded towards the X axis (64 and 192 do not occur),
+which is the gradient direction in 256 steps over 180 degrees::
 
     if X == 0 and Y == 0:   theta = 0
     a = min(|X|, |Y|), b = max(|X|, |Y|)
@@ -200,8 +200,8 @@ bits          record
 ============  =======================================================
 
 The trailer has type 11, the frame sequence number in bits 21:18, the number of
-records of the frame that entered the minutiae FIFO in bits 15:0, zero
-elsewhere, and ``mn_tlast`` set. Records have ``mn_tlast`` clear.
+records of the frame that entered the minutiae FIFO, modulo 65,536, in bits
+15:0, zero elsewhere, and ``mn_tlast`` set. Records have ``mn_tlast`` clear.
 
 Frame flow
 ----------
@@ -246,8 +246,10 @@ being written, or full. Two gates join the passes, and neither holds a pass at
 a frame start for a buffer that the other pass can only free by moving:
 
 - The filter pass does not accept the first pixel of frame n until map n is
-  full. Map n is full four to five rows into frame n+1 of the field pass (Sobel
-  lag, the last block statistics and the last smoothing).
+  full. Map n is full 2 W + 106 + 50 floor((WIDTH - 1) / 4) cycles after
+  ``pxa``'s last pixel of frame n in frames one block row high, and
+  2 W + 169 + 95 floor((WIDTH - 1) / 4) in taller frames (2.9 to 7.3 rows),
+  because of the Sobel lag, the last block statistics and the last smoothing.
 - The field pass stops, blank steps included, at the first step that would
   start the block statistics of block row 0 of a frame whose buffer is not yet
   free. The filter pass frees a buffer once the last kernel choice of that
@@ -278,8 +280,8 @@ Resets
 
 ``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
 through a two-stage synchronizer in their own domain. The logic uses a
-synchronous reset from the synchronizer output. ``test_mode`` bypasses both
-synchronizers. SRAM contents survive both resets.
+synchronous reset from the synchronizer output. ``test_mode`` bypasses every
+reset synchronizer. SRAM contents survive both resets.
 
 A core reset returns every core-domain register to its reset value, ENABLE to
 0, both map buffers to free and both frame sequence numbers to 0.
@@ -287,8 +289,20 @@ A core reset returns every core-domain register to its reset value, ENABLE to
 synchronizer output, so they are low from the first ``core_clk`` edge after
 ``core_rst_n`` falls until the logic has left reset, and no transfer completes
 into logic in reset. The first stage of each synchronizer feeds only its second
-stage. While the core is in reset, the ring answers every request to this node
-at once with an error response. The ring keeps working through a core reset.
+stage. The ring keeps working through a core reset.
+
+The ring half of ``ring_cdc`` sees the core reset through a reset synchronizer
+on ``ring_clk`` whose first stage ``core_rst_n`` clears directly, so it sees a
+reset of four ``core_clk`` cycles however it falls against ``ring_clk``. While
+it sees the core in reset, it answers every new request to this node at once
+with an error response, drops the request level, and marks the request that
+it holds. That request is answered with an error response and is never passed
+to the core again. ``core_released`` follows the ring half's view one ring
+cycle later, and the core half takes no request after its own reset until it
+has seen ``core_released`` fall and rise again, which is after the old request
+level has dropped. A write that meets a core reset therefore lands before the
+reset, which clears it, or not at all, and every request gets exactly one
+answer.
 
 A ring reset empties ``ring_node`` and the ring half of ``ring_cdc``. From the
 first ``ring_clk`` edge after ``ring_rst_n`` falls until two ring cycles after
@@ -327,7 +341,7 @@ unit               function
 
 Wrappers hold every SRAM macro (``sram_256x32``, ``regfile_32x46``,
 ``sram_256x128``, ``sram_256x64``, ``sram_64x256``), every clock gate
-(``clock_gate``), every synchronizer (``sync_bit``) and both reset
+(``clock_gate``), every synchronizer (``sync_bit``) and the three reset
 synchronizers (``reset_sync``).
 
 Sample streams
@@ -587,8 +601,8 @@ Scan
 
 Every flop except the first stage of each synchronizer is a scan flop.
 ASAP7 scan flops have no asynchronous reset, so the logic uses a synchronous
-reset from the synchronized reset, and ``test_mode`` bypasses both reset
-synchronizers to give the tester direct control of reset. ``scan_en`` and
+reset from the synchronized reset, and ``test_mode`` bypasses every reset
+synchronizer to give the tester direct control of reset. ``scan_en`` and
 ``test_mode`` are held at 0 in ``func``.
 
 There are eight chains, each on its own bit of ``scan_in`` and
