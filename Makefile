@@ -61,7 +61,8 @@ test-units:
 	tests/unit/core_reset/run.sh
 	tests/reset_x/run.sh
 
-# The ring bridge without its wait for core_released must fail the core reset bench (status 1)
+# Copies of the ring bridge without its wait for core_released, or without the ring side's view of
+# the core reset in its answer, must each fail the core reset bench (status 1)
 .PHONY: test-core-reset-bad
 test-core-reset-bad:
 	tests/unit/core_reset/run.sh bad; test $$? -eq 1

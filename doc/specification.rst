@@ -296,8 +296,8 @@ on ``ring_clk`` whose first stage ``core_rst_n`` clears directly, so it sees a
 reset of four ``core_clk`` cycles however it falls against ``ring_clk``. While
 it sees the core in reset, it answers every new request to this node at once
 with an error response, drops the request level, and marks the request that
-it holds. That request is answered with an error response and is never passed
-to the core again. ``core_released`` follows the ring half's view one ring
+it holds. That request is answered with an error response in the first empty
+slot from then on, and is never passed to the core again. ``core_released`` follows the ring half's view one ring
 cycle later, and the core half takes no request after its own reset until it
 has seen ``core_released`` fall and rise again, which is after the old request
 level has dropped. A write that meets a core reset therefore lands before the

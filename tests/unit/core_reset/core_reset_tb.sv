@@ -212,6 +212,9 @@ module core_reset_tb;
         pending_cycle    = ring_cycle;
         pending_executed = 1'b0;
       end
+      // While the ring side sees the core in reset, a held access is answered in the first empty slot
+      if (request_pending && core_in_reset && !ring_in_valid && !answer_taken)
+        fail("held access not answered in an empty slot while the core is in reset");
       if (pending && ring_cycle - pending_cycle > ANSWER_LIMIT)
         fail($sformatf("no answer %0d ring cycles after consumption", ANSWER_LIMIT));
     end
