@@ -171,9 +171,9 @@ check-cells-bad: $(OUT)/6_final.odb
 	! $(PYTHON_DB) scripts/check_cells.py $(OUT)/bad_spare/6_final.odb 2>&1 | tee -a $(LOG)/check_cells_bad.log
 
 # A's and B's stages must sign exactly as they did for release 1.3, whose reference was written at
-# the commit of runs r16 and r17
+# the commit of runs r18 and r19
 .PHONY: check-signatures check-signatures-bad
-SIGNATURES_REF := runs/signatures_r16.txt
+SIGNATURES_REF := runs/signatures_r18.txt
 SIGNATURE_DIR ?= build/signatures
 check-signatures:
 	mkdir -p $(SIGNATURE_DIR)
