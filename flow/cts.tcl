@@ -172,6 +172,68 @@ proc input_net {inst} {
   return "NULL"
 }
 
+# REGISTERS ABOVE THE LEAVES
+# The builder can hang a register on a net that also feeds tree buffers. In run r18 one such
+# register sat 53 um down a level-6 net of core_clk and took 57.4 ps of clock slew at TT, against
+# 25.6 ps at every other clock pin. Each such register moves to the nearest leaf net below that
+# net that feeds registers only.
+proc is_tree_load {term} {
+  global registers
+  set inst [$term getInst]
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && ![dict exists $registers [$inst getName]] && ![$master isSequential]}]
+}
+
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set tree_loads {}
+  set register_terms {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    if {[dict exists $registers [[$term getInst] getName]]} {
+      lappend register_terms $term
+    } elseif {[is_tree_load $term]} {
+      lappend tree_loads $term
+    }
+  }
+  if {![llength $tree_loads] || ![llength $register_terms]} continue
+
+  set leaves {}
+  foreach leaf [leaf_nets $net] {
+    if {$leaf eq $net} continue
+    set only_registers 1
+    foreach term [$leaf getITerms] {
+      if {[$term isInputSignal] && [is_tree_load $term]} {
+        set only_registers 0
+      }
+    }
+    if {$only_registers} {
+      lappend leaves $leaf
+    }
+  }
+  if {![llength $leaves]} continue
+
+  foreach term $register_terms {
+    lassign [centre [$term getBBox]] x y
+    set best ""
+    foreach leaf $leaves {
+      lassign [driver_centre $leaf] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    $term disconnect
+    $term connect $best
+    puts [format "cts: %s moved from %s to %s, %.1f um from its driver" [[$term getInst] getName] \
+      [$net getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+    incr moved
+  }
+}
+puts "cts: $moved registers above the leaves moved to a leaf"
+
 # REGISTER ARRIVAL
 # The SRAM clock pins aim at the mean arrival of the registers on their own clock, at SS
 set_propagated_clock [all_clocks]

@@ -225,5 +225,7 @@ global_connect
 detailed_placement
 set arrivals [balance_arrivals]
 balance_summary "balanced" $arrivals
-report_clock_skew
+
+# report_clock_skew is left out here: in run r19 it stopped this session with a segmentation fault
+# in OpenSTA's ClkSkews::reportClkSkew, and the summary above gives the same skew.
 write_db $::env(OUT)/4_1_tree.odb
