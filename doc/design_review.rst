@@ -339,7 +339,8 @@ and by the clean runs of the release (the release 1.3 run record).
      - ``+test=core_reset``, ``tests/unit/core_reset/run.sh`` (random ring
        traffic against about 1,000 random core resets a run, at 909 and 833
        ps) and ``make test-core-reset-bad``
-     - passes on the RTL of A, B and S; the bad copy fails
+     - passes on the RTL of A, B and S and on A's and B's netlists of run
+       r18; both bad copies fail
 
 Checked without a fault
 -----------------------

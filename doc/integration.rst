@@ -12,12 +12,17 @@ is a metal-only respin of A's routed database: spare cells are rewired for two
 changes, and every cell, pin, supply wire and layer below M1 stays as in A. The
 chip therefore sees one footprint, one pin list and one power grid for both.
 
-There are two releases of the pair. Release 1.1 is a new base-layer revision
-of A, with its own B made from it. A 1.1 shares no mask with A 1.0, and B 1.1
-is metal-only against A 1.1 alone (see `Release 1.1 against 1.0`_).
+Release 1.1 is a new base-layer revision of A, with its own B made from it.
+A 1.1 shares no mask with A 1.0, and B 1.1 is metal-only against A 1.1 alone
+(see `Release 1.1 against 1.0`_). Release 1.2 adds speed grade S, stepping
+B's function at 1.2 GHz in a layout of its own that fits A's slot exactly (see
+`Speed grade S in A's slot`_).
 
-Release 1.2 adds speed grade S, stepping B's function at 1.2 GHz in a layout
-of its own that fits A's slot exactly (see `Speed grade S in A's slot`_).
+Release 1.3 is the current one. It mends the ring bridge, in which a register
+write that met a short core reset could be carried out after the reset
+(Uppingham-GEF specification, Resets). All three parts take the mended RTL, so
+A 1.3 is a new base-layer revision, B 1.3 is its metal-only respin, and S 1.3
+is a new layout in the same slot (see `Release 1.3 against 1.1 and 1.2`_).
 
 Clocks
 ------
@@ -124,11 +129,10 @@ is spent inside the block, from the M7 pins down. The drop in the chip grid
 down to the M8 straps is the integrator's and comes on top.
 
 =======================  ========================================  ========================================
-figure                   stepping A                                stepping B
+figure (release 1.3)     stepping A                                stepping B
 =======================  ========================================  ========================================
-static IR, VDD           1.12% (7.8 mV), run r3                    1.12% (7.8 mV), B on r3
-static IR, VSS           1.17% (8.2 mV), run r3                    1.17% (8.2 mV), B on r3
-workload power at TT     57.3 mW (estimate), run r3                57.62.12 mW, 32.76 mW of it SRAM
+static IR, worst rail    1.17% (8.2 mV), run r18                   1.17% (8.2 mV), run r18
+workload power at TT     56.99 mW (estimate), run r18              56.99 mW (estimate), run r18
 of which SRAMs           30.0 mW (estimate, 2.5 mW a macro)        30.0 mW (estimate, 2.5 mW a macro)
 =======================  ========================================  ========================================
 
@@ -227,6 +231,12 @@ base layers    ``base_layers.txt``                stepping B only: every layer b
 =======  ========  ==============================================  ========================================
 release  stepping  run that made the views                         state
 =======  ========  ==============================================  ========================================
+1.3      A         ``make handoff`` on run r18 in                  signed off (SIGNOFF PASS in r18, and ``--release``); views not yet made
+                   ``build/uppingham``
+1.3      B         ``make handoff-b`` on run r18 in                signed off (SIGNOFF PASS in r18); ``--release`` and views not yet made
+                   ``build/uppingham_b``
+1.3      S         ``make handoff-s`` on run r19 in                not signed off: r19 stopped in the timing ECO
+                   ``build/uppingham_s``
 1.1      A         ``make handoff`` on run r8 in                   signed off (SIGNOFF PASS in r8, and ``--release``)
                    ``build/uppingham``
 1.1      B         ``make handoff-b`` on run r8 in                 signed off (SIGNOFF PASS in r8, and ``--release``)
@@ -235,11 +245,12 @@ release  stepping  run that made the views                         state
 1.0      B         ``make handoff-b`` on B made from r3            signed off (SIGNOFF PASS)
 =======  ========  ==============================================  ========================================
 
-Run r8 built both steppings of 1.1 from an empty build folder in one
-``make -j2 signoff THREADS=8``. The views of 1.0 are rebuilt from commit
-1776623, and those of 1.1 from commit 1b2e970 or a later commit of the
-release, each with ``make -j2 signoff THREADS=8`` and then
-``make handoff`` from an empty build folder.
+Run r18 built both steppings of 1.3 from an empty build folder, and run r19
+speed grade S (the release 1.3 run record). The views of 1.0 are rebuilt from
+commit 1776623, those of 1.1 from commit 1b2e970, and those of 1.3 from
+commit efcd4ec or a later commit of each release, each with
+``make -j2 signoff THREADS=8`` (and ``make -j3 signoff-s THREADS=8`` for S)
+and then ``make handoff`` (``make handoff-s``) from an empty build folder.
 
 Release 1.1 against 1.0
 -----------------------
@@ -262,6 +273,24 @@ What differs is the layout inside the block:
   moves by a few picoseconds. The chip must still be timed on 1.1's views.
 - Power on the workload at TT is 57.26 mW against 57.34 mW, and static IR
   drop stays at 1.17% of the supply, with the same feed points.
+
+Release 1.3 against 1.1 and 1.2
+-------------------------------
+
+For the chip, 1.3 keeps the footprint, the pins and their order, the supply
+straps, the clocks, the register map and the function of all three parts. What
+differs:
+
+- A register write that meets a core reset lands before the reset, which
+  clears it, or not at all. In 1.1 and 1.2 a write in progress when a short
+  core reset came could be carried out again after it. Software that follows
+  the reset sequence above sees no other change.
+- Every mask of A and of S differs. A 1.3 is a new base-layer revision, so a
+  chip that takes A 1.3 takes a full mask set, and B 1.3 is metal-only against
+  A 1.3 alone. S 1.3 is a new layout in the same slot.
+- Each part has a new scan chain order, listed in ``doc/scan_chains/``.
+- The Liberty views and the SPEF are new, and the chip must be timed on 1.3's
+  views.
 
 Speed grade S in A's slot
 -------------------------
@@ -305,6 +334,11 @@ SRAM power basis               2.5 mW a macro                         2.73 mW a 
   Liberty views carry S's own arcs, so the chip must be timed on them.
 - S has spares of its own (``spare_map.csv``) for a later metal-only
   change. None is used in S.
+
+S 1.3, with the mended ring bridge, has no signed-off database yet (run r19
+stopped in S's timing ECO), so the figures here are S 1.2's, whose ring bridge
+is the old one. S 1.3 takes the same slot, since A 1.3's die, core, macros,
+pins and M7 straps equal A 1.1's slot list shape for shape.
 
 S's figures above come from sign-off's ``--record`` run and the clock report
 on S's signed-off final database (runs r13 to r14c in ``runs/speed_s.rst``),

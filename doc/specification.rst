@@ -404,8 +404,11 @@ routed database.
 Releases
 --------
 
-Both releases have the same RTL, function, outline, pins and stepping B
-patch. They differ in the layout of stepping A, and so in every mask.
+Releases 1.0 and 1.1 have the same RTL, function, outline, pins and stepping
+B patch. They differ in the layout of stepping A, and so in every mask.
+Release 1.3 changes the RTL of ``ring_cdc`` in all three parts (see
+`Resets`_), keeps the outline, pins, register map and patches, and lays out
+A and S again.
 
 =======  ===================================================  ================================================
 release  stepping A                                           stepping B
@@ -415,6 +418,8 @@ release  stepping A                                           stepping B
          chains restitched by clock leaf, SRAM clock          against A 1.1 alone
          buffers placed again, 2,687 hold cells in place
          of 5,930
+1.3      commit 44aec59, run r18; new base-layer revision     metal-only respin of A 1.3, and metal-only
+         with the mended ring bridge                          against A 1.3 alone
 =======  ===================================================  ================================================
 
 Removing the hold cells moves cells on every layer, so A 1.1 and A 1.0 share
@@ -425,8 +430,10 @@ differs, so a test program written for 1.0's chains does not fit 1.1. The
 order of each release is listed in ``doc/scan_chains/``, flop by flop in
 shift order.
 
-Release 1.2 adds speed grade S in a layout of its own (see `Speed grade S`_).
-Steppings A and B stay as released in 1.1.
+Release 1.2 adds speed grade S in a layout of its own (see `Speed grade S`_),
+and keeps steppings A and B as released in 1.1. In release 1.3, S takes the
+mended ring bridge in a new layout in the same slot, which is not yet signed
+off.
 
 Speed grade S
 -------------

@@ -31,6 +31,8 @@ r5: ECO repairs slew at FF (k)             final           +10.2     0          
 r6: ECO checks corner spacing (k)          final           +10.2     0          +6.7 (f)    0          0      9,318
 r7: B's ECO checks opened nets too (k)     final           +10.2     0          +6.7 (f)    0          0      9,318
 r8: release run from empty (l)             final           +10.2     0          +6.7 (f)    0          0      9,318
+r16: 1.3 clean run (x)                     clock tree      +0.36     not read   +11.7 (f)   not run    no     not read
+r18: 1.3 clean run and its folder (y)      final           +7.6      0          +5.7 (f)    0          0      9,318
 =========================================  ==============  ========  =========  ==========  =========  =====  ==========
 
 (a) Signal nets only, before the clock tree.
@@ -133,6 +135,8 @@ r12: clean run with balancing (t)          global route    -11.5     -122.5     
 r13: clean run with balancing (u)          ECO route       +4.0 (o)  not read   +6.7 (o)    0          (u)    not read
 r14c: r13's folder to sign-off (v)         signed off      +2.97     0          +6.5        0          0      9,545
 r15: clean run at 8249e74 (w)              sign-off FAIL   -2.5      -17.0      not read    0          0      not read
+r17: S 1.3, clean run (x)                  clock tree      not read  not read   not read    not run    no     not read
+r19: S 1.3, run and its folder (y, z)      timing ECO      -22.6     -205.5     +5.9        0          0      not read
 =========================================  ==============  ========  =========  ==========  =========  =====  ==========
 
 (m) Trial 3 is run r9 up to the global route: its databases are the same,
@@ -170,3 +174,9 @@ r15: clean run at 8249e74 (w)              sign-off FAIL   -2.5      -17.0      
     clean clone at commit 8249e74: every stage and check passed, the ECO's
     route at its first attempt; sign-off failed its slack item on 11
     endpoints (figures from sign-off's failure line).
+(x) Release 1.3 (``release_1_3.rst``): stopped after the tree stage, r16 at
+    A's tree view check, r17 at S's clock report (``ring_clk`` slew).
+(y) Release 1.3: from an empty build folder at 284a8c4, carried on in the same
+    folder at efcd4ec from the tree stage. r18 signed off A and B; r19
+    stopped in S's timing ECO on an overlap (DPL-0033).
+(z) WNS, TNS and hold are S's global route after legalization.

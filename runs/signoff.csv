@@ -1,36 +1,36 @@
 name,figure,value
 uppingham,bench_frame_cycles,9216
 uppingham,bench_frame_pixels,9216
-uppingham,cell_area_um2,9317.84
+uppingham,cell_area_um2,9317.96
 uppingham,core_area_um2,25704.4
 uppingham,die_area_um2,26401.7
-uppingham,excepted_endpoints,526
+uppingham,excepted_endpoints,810
 uppingham,exceptions,26
 uppingham,frame_cycles_per_pixel,1
-uppingham,hold_slack_ns,0.006682
+uppingham,hold_slack_ns,0.005706
 uppingham,max_delays_ns,10.909
 uppingham,period_ns,0.909
-uppingham,power_mw,57.2638
-uppingham,setup_slack_ns,0.010239
-uppingham,synth_cells,57525
-uppingham,timed_endpoints,65834
-uppingham,wire_length_um,305455
+uppingham,power_mw,56.9863
+uppingham,setup_slack_ns,0.007601
+uppingham,synth_cells,57534
+uppingham,timed_endpoints,65862
+uppingham,wire_length_um,305295
 uppingham_b,bench_frame_cycles,9216
 uppingham_b,bench_frame_pixels,9216
-uppingham_b,cell_area_um2,9317.84
+uppingham_b,cell_area_um2,9317.96
 uppingham_b,core_area_um2,25704.4
 uppingham_b,die_area_um2,26401.7
-uppingham_b,excepted_endpoints,526
+uppingham_b,excepted_endpoints,810
 uppingham_b,exceptions,26
 uppingham_b,frame_cycles_per_pixel,1
-uppingham_b,hold_slack_ns,0.006761
+uppingham_b,hold_slack_ns,0.005704
 uppingham_b,max_delays_ns,10.909
 uppingham_b,period_ns,0.909
-uppingham_b,power_mw,57.2663
-uppingham_b,setup_slack_ns,0.010117
-uppingham_b,synth_cells,57505
-uppingham_b,timed_endpoints,65837
-uppingham_b,wire_length_um,306032
+uppingham_b,power_mw,56.989
+uppingham_b,setup_slack_ns,0.007601
+uppingham_b,synth_cells,57558
+uppingham_b,timed_endpoints,65865
+uppingham_b,wire_length_um,305867
 uppingham_s,bench_frame_cycles,9216
 uppingham_s,bench_frame_pixels,9216
 uppingham_s,cell_area_um2,9544.91
