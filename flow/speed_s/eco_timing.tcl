@@ -73,11 +73,19 @@ puts $summary [slack_line "func before"]
 
 # PIN SNAPSHOT
 # A net whose pins change or move loses its wires and is routed again. The rest keep theirs.
+# A pin also changes when its cell is resized, since the new cell's pin shapes differ. A swap to
+# another threshold voltage does not count: the kit's flavours of a cell differ only in the
+# threshold implant layer.
+proc footprint {inst} {
+  regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {} name
+  return $name
+}
 proc net_pins {net} {
   set pins {}
   foreach term [$net getITerms] {
     set inst [$term getInst]
-    lappend pins [list [$inst getName] [[$term getMTerm] getName] {*}[$inst getLocation] [$inst getOrient]]
+    lappend pins [list [$inst getName] [footprint $inst] [[$term getMTerm] getName] {*}[$inst getLocation] \
+      [$inst getOrient]]
   }
   foreach term [$net getBTerms] {
     lappend pins [$term getName]
@@ -91,10 +99,10 @@ foreach net [$block getNets] {
   dict set before [$net getName] [net_pins $net]
 }
 global_route -start_incremental -allow_congestion
-set fixed {}
+set footprint_before [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend fixed $inst
+    dict set footprint_before [$inst getName] [footprint $inst]
   }
 }
 
@@ -149,27 +157,34 @@ if {[sta::worst_slack -max] < $setup_target || [sta::worst_slack -min] < $::env(
   set_dont_use $::env(HOLD_CELLS)
 }
 
-# Only new and resized cells move, so that routed neighbours keep their wires. The cells that the
-# ECO adds keep a site free on each side: in run r9 a buffer placed hard against the pins of its
-# routed neighbours left an M2 short between two of the rerouted nets, which the held-net route
-# could not clear.
-set kept {}
-foreach inst $fixed {
-  dict set kept [$inst getName] 1
-  $inst setPlacementStatus LOCKED
-}
+# Only new and resized cells move, so that routed neighbours keep their wires. A cell resized to
+# another footprint is left free as well: run r19 stopped here when a resized buffer, held at its
+# old place, overlapped its neighbour (DPL-0033). The cells that the ECO adds or resizes keep a
+# site free on each side: in run r9 a buffer placed hard against the pins of its routed
+# neighbours left an M2 short between two of the rerouted nets, which the held-net route could
+# not clear. A swap of threshold voltage keeps the footprint, so that cell stays where it is.
+# Cells are looked up again by name, since the repair may have removed some.
+set held {}
+set moved {}
 set added {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $kept [$inst getName]]} {
-    lappend added [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {![dict exists $footprint_before $name]} {
+    lappend added $name
+  } elseif {[footprint $inst] eq [dict get $footprint_before $name]} {
+    lappend held $inst
+    $inst setPlacementStatus LOCKED
+  } else {
+    lappend moved $name
   }
 }
-puts "eco: [llength $added] added cells placed with a free site on each side"
-if {[llength $added]} {
-  set_placement_padding -instances [get_cells $added] -left 1 -right 1
+puts "eco: [llength $added] added and [llength $moved] resized cells placed with a free site on each side"
+if {[llength $added] + [llength $moved]} {
+  set_placement_padding -instances [get_cells [concat $added $moved]] -left 1 -right 1
 }
 detailed_placement
-foreach inst $fixed {
+foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
