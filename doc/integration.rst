@@ -231,9 +231,9 @@ base layers    ``base_layers.txt``                stepping B only: every layer b
 =======  ========  ==============================================  ========================================
 release  stepping  run that made the views                         state
 =======  ========  ==============================================  ========================================
-1.3      A         ``make handoff`` on run r18 in                  signed off (SIGNOFF PASS in r18, and ``--release``); views not yet made
+1.3      A         ``make handoff`` on run r18 in                  signed off (SIGNOFF PASS in r18, and ``--release``)
                    ``build/uppingham``
-1.3      B         ``make handoff-b`` on run r18 in                signed off (SIGNOFF PASS in r18); ``--release`` and views not yet made
+1.3      B         ``make handoff-b`` on run r18 in                signed off (SIGNOFF PASS in r18, and ``--release``)
                    ``build/uppingham_b``
 1.3      S         ``make handoff-s`` on run r19 in                not signed off: r19 stopped in the timing ECO
                    ``build/uppingham_s``

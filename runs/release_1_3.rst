@@ -160,7 +160,18 @@ Run r18 then ran to the end (``make`` exit 0 at 10:46 UTC):
 
       SIGNOFF PASS uppingham: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-``--release`` on B, and ``make handoff`` and ``make handoff-b``, were not run.
+Later, in r18's folder at efcd4ec:
+
+- ``signoff run signoff/uppingham_b.toml -D out=build/uppingham_b -D
+  a_final=build/uppingham/6_final.odb --release``::
+
+      SIGNOFF PASS uppingham_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+- ``make handoff`` (with ``-o`` on the tree's view-check report) wrote A's
+  and B's views and scan chain lists; only the view steps ran. The two lists
+  are equal below their first line, which names the database, and A's is
+  ``doc/scan_chains/release_1.3.txt``.
+
 ``scripts/slot.py`` on A 1.3's final database gives a slot list equal to
 ``flow/speed_s/slot_a.txt`` (A 1.1's) below its first line, so S's slot is
 unchanged.

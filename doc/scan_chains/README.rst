@@ -22,3 +22,7 @@ and ``make handoff-s`` run on each final database.
   flops), written by ``make handoff-s`` from the signed-off final database of
   runs r13 to r14c. S is a netlist of its own, so its order differs from A's
   and B's.
+- ``release_1.3.txt`` was written by ``make handoff`` from stepping A's final
+  database of the release run r18 (eight chains, 10,421 flops). The list
+  that ``make handoff-b`` wrote from B's final database of the same run
+  equals it line for line below the first line.

@@ -21,7 +21,7 @@ reset through a synchronizer that `core_rst_n` clears directly, and a request
 that meets a core reset is never carried out after it. All three parts take
 the mended RTL. A 1.3 is a new base-layer revision of A (every mask changes),
 and B 1.3 is its metal-only respin (metal masks only, against A 1.3). Run r18
-signed off A 1.3 (SIGNOFF PASS with `--record`) and B 1.3 (SIGNOFF PASS with `--record`), and `signoff run --release` passed on A 1.3's database. Speed grade S
+signed off A 1.3 (SIGNOFF PASS with `--record`) and B 1.3 (SIGNOFF PASS with `--record`), and `signoff run --release` passed on both databases. Speed grade S
 takes the same RTL in a new layout of its own in A's slot, and S 1.3 is not
 signed off: run r19 stopped in S's timing ECO (see Status).
 
@@ -79,7 +79,8 @@ Closed at this commit for release 1.3 (`runs/release_1_3.rst`):
   SLVT 0.61% (388 of 64,038 cells); all eight chains shift on the final
   netlist (chain 7 now has 105 flops); power on the workload at TT 56.99 mW (1.1: 57.26), 30.0 mW of it in the twelve SRAMs; static IR 1.17% (8.2 mV); DRC 3 of 3, LVS 7 of 7, routing 6 of 6, crossings 9 of 9. A 1.3's die, core, macros, pins and M7 straps equal A 1.1's slot list shape for shape, so S's slot is unchanged.
 - Stepping B 1.3 from A 1.3's routed database in the same run: SIGNOFF PASS for `uppingham_b` with `--record` (29 items passed, frozen 7 of 7). B's ECO used 15 spare cells and routed 36 nets again with 0 router markers, and no layer below M1 differs from A 1.3 (0 of 12). Func setup at SS +7.6 ps, hold at FF +5.7 ps, power 56.99 mW.
-- `signoff run --release` on A 1.3's database of r18: SIGNOFF PASS, 29 items passed.
+- `signoff run --release` on A 1.3's database of r18: SIGNOFF PASS, 29 items passed; on B 1.3's: SIGNOFF PASS, 30 items passed.
+- Hand-off views of A 1.3 and B 1.3 (`make handoff`, which runs `make handoff-b`) on r18's databases. Their scan chain lists are equal below the first line and are in `doc/scan_chains/release_1.3.txt` (eight chains, 10,421 flops).
 
 Open:
 
@@ -90,9 +91,6 @@ Open:
   overlap (`u_filter_pass.u_kernel_select.g1821` against the new buffer
   `rebuffer15524`, DPL-0033). S's released database stays that of 1.2
   (runs r13 to r14c), without the mended ring bridge.
-- `signoff run --release` on B 1.3, and the hand-off views of 1.3 (`make
-  handoff`, `make handoff-b`), were not run, so 1.3's scan chain lists are
-  not yet in `doc/scan_chains/`.
 - The tree stage's timing view check (`make check-view-tree`) fails on A
   1.3: the repair session's figures differ from fresh sessions by up to 3.0
   ps (`signoff/pending`, row `check_view_tree`). The final database's check
