@@ -37,12 +37,51 @@ ifeq ($(S_BALANCE),1)
 SIG_4_1_cts       := flow/cts.tcl flow/cts_a.tcl flow/speed_s/balance.tcl flow/restitch.py flow/check_restitch.py $(SDC)
 endif
 export SLOT CELL_BUDGET UTILIZATION_FLOOR
+
+# S'S LAST ROUTED STAGES
+# After the timing ECO and its route, S extracts the routed database again and repairs what the
+# ECO's own view could not see: slew on nets that the ECO changed (eco_slew.tcl, whose new cells
+# are routed by the ECO's route), and then setup by threshold-voltage swaps alone (vt_swap.tcl),
+# which move no wire. The final stage reads 5_5_vt (ROUTED_STAGE in S_MAKE). Run r19 is the
+# reason for both: its timing ECO read +6.0 ps of func setup at SS and the routed database -8.1
+# ps, with 397.7 ps of slew on the core reset's net to the ring side (runs/release_1_3.rst).
+ECO_SLEW_MARGIN := 20
+VT_SETUP_TARGET := 5
+export ECO_SLEW_MARGIN
+SIG_5_3_extract := flow/extract.tcl
+SIG_5_4_eco     := flow/speed_s/eco_slew.tcl $(SDC)
+SIG_5_4_extract := flow/extract.tcl
+SIG_5_5_vt      := flow/speed_s/vt_swap.tcl $(SDC)
+$(OUT)/5_3_eco.spef: $(OUT)/5_3_eco.odb $(SIG)/5_3_extract
+	EXTRACT_STAGE=5_3_eco $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOG)/5_3_extract.log
+$(OUT)/5_4_eco.spef: $(OUT)/5_4_eco.odb $(SIG)/5_4_extract
+	EXTRACT_STAGE=5_4_eco $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOG)/5_4_extract.log
+$(OUT)/5_4_eco.odb: $(OUT)/5_3_eco.odb $(OUT)/5_3_eco.spef $(SIG)/5_4_eco $(SIG)/5_3_route_held
+	rm -f $(OUT)/5_4_eco_placed.odb
+	$(OPENROAD) flow/speed_s/eco_slew.tcl 2>&1 | tee $(LOG)/5_4_eco.log
+	if [ -f $(OUT)/5_4_eco_placed.odb ]; then \
+	  cp $(OUT)/reports/eco_slew_nets.txt $(OUT)/reports/eco_slew_open.txt; \
+	  for round in 1 2 3; do \
+	    HELD_SOURCE=$(OUT)/5_4_eco_placed.odb HELD_NETS=$(OUT)/reports/eco_slew_open.txt \
+	    HELD_REPORT=$(OUT)/reports/eco_slew_drc.rpt HELD_TARGET=$@ $(PYTHON_DB) flow/route_held.py \
+	      2>&1 | tee $(LOG)/5_4_route_held_$$round.log || exit 1; \
+	    $(PYTHON_DB) flow/check_route.py $@ $(OUT)/reports/eco_slew_check.rpt $(OUT)/reports/eco_slew_open.txt \
+	      2>&1 | tee $(LOG)/5_4_check_$$round.log && exit 0; \
+	    grep -o 'net:[^ ]*' $(OUT)/reports/eco_slew_check.rpt | cut -c5- >> $(OUT)/reports/eco_slew_open.txt; \
+	  done; \
+	  rm -f $@; exit 1; \
+	fi
+	test -f $@
+$(OUT)/5_5_vt.odb: $(OUT)/5_4_eco.odb $(OUT)/5_4_eco.spef $(SIG)/5_5_vt
+	VT_SOURCE=5_4_eco VT_SETUP_TARGET=$(VT_SETUP_TARGET) $(OPENROAD) flow/speed_s/vt_swap.tcl 2>&1 | tee $(LOG)/5_5_vt.log
+	test -f $@
 else
 
 .PHONY: rtl-s run-dir-s synth-s place-s route-s final-s macro-views-s checks-s signoff-s handoff-s
 .PHONY: check-slot-s check-slot-s-bad sources-s sources-s-bad reset-x-s paths-s spares-s ci-s
 
-S_MAKE = $(MAKE) --no-print-directory -C $(S_RUN_DIR) -f $(CURDIR)/Makefile S_RUN=1 OUT=$(S_DIR) DESIGN_JSON=$(S_JSON)
+S_MAKE = $(MAKE) --no-print-directory -C $(S_RUN_DIR) -f $(CURDIR)/Makefile S_RUN=1 OUT=$(S_DIR) DESIGN_JSON=$(S_JSON) \
+  ROUTED_STAGE=5_5_vt
 
 # RTL
 # B's patch and then S's own, each applied exactly (no fuzz) to a copy of A's frozen RTL
