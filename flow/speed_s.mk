@@ -42,10 +42,12 @@ export SLOT CELL_BUDGET UTILIZATION_FLOOR
 # After the timing ECO and its route, S extracts the routed database again and repairs what the
 # ECO's own view could not see: slew on nets that the ECO changed (eco_slew.tcl, whose new cells
 # are routed by the ECO's route), and then setup by threshold-voltage swaps alone (vt_swap.tcl),
-# which move no wire. The final stage reads 5_5_vt (ROUTED_STAGE in S_MAKE). Run r19 is the
-# reason for both: its timing ECO read +6.0 ps of func setup at SS and the routed database -8.1
-# ps, with 397.7 ps of slew on the core reset's net to the ring side (runs/release_1_3.rst).
-ECO_SLEW_MARGIN := 20
+# which move no wire. The slew repair has no margin: with 20% it added 147 repeaters and resized
+# 33 cells on r19's database for two pins over the limit, and listed 288 nets to route again.
+# The final stage reads 5_5_vt (ROUTED_STAGE in S_MAKE). Run r19 is the reason for both stages:
+# its timing ECO read +6.0 ps of func setup at SS and the routed database -8.1 ps, with 397.7 ps
+# of slew on the core reset's net to the ring side (runs/release_1_3.rst).
+ECO_SLEW_MARGIN := 0
 VT_SETUP_TARGET := 5
 export ECO_SLEW_MARGIN
 SIG_5_3_extract := flow/extract.tcl

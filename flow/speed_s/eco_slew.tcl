@@ -5,7 +5,7 @@
 # the south edge to the ring side's reset synchronizer 150 um away, and the routed net reached
 # 397.7 ps of slew at SS against the 320 ps limit (sign-off's electrical item). This stage reads
 # the routed ECO with its own extracted parasitics, where every net has its wires, and repairs
-# slew and capacitance with a margin, so that the repeaters' nets still hold once they are routed.
+# slew and capacitance.
 # Only the cells that it adds or resizes move, and only the nets whose pins change are routed
 # again, by the ECO's route (route_held.py) as in the stage before.
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
@@ -73,7 +73,7 @@ foreach inst [$block getInsts] {
 }
 
 # ELECTRICAL REPAIR
-# The margin leaves room for the detours of the routed repeaters' nets
+# ECO_SLEW_MARGIN is the margin on the limits, in percent (flow/speed_s.mk gives the reason for its value)
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
 puts $summary "electrical before: $slew_misses slew and $cap_misses capacitance misses"
