@@ -42,8 +42,10 @@ export SLOT CELL_BUDGET UTILIZATION_FLOOR
 # After the timing ECO and its route, S extracts the routed database again and repairs what the
 # ECO's own view could not see: slew on nets that the ECO changed (eco_slew.tcl, whose new cells
 # are routed by the ECO's route), and then setup by threshold-voltage swaps alone (vt_swap.tcl),
-# which move no wire. The slew repair has no margin: with 20% it added 147 repeaters and resized
-# 33 cells on r19's database for two pins over the limit, and listed 288 nets to route again.
+# which move no wire: a repair session chooses them, and vt_apply.py makes them by odb on the
+# routed database and fails if any wire changes. The slew repair has no margin: with 20% it added
+# 147 repeaters and resized 33 cells on r19's database for two pins over the limit, and listed 288
+# nets to route again.
 # The final stage reads 5_5_vt (ROUTED_STAGE in S_MAKE). Run r19 is the reason for both stages:
 # its timing ECO read +6.0 ps of func setup at SS and the routed database -8.1 ps, with 397.7 ps
 # of slew on the core reset's net to the ring side (runs/release_1_3.rst).
@@ -53,7 +55,7 @@ export ECO_SLEW_MARGIN
 SIG_5_3_extract := flow/extract.tcl
 SIG_5_4_eco     := flow/speed_s/eco_slew.tcl $(SDC)
 SIG_5_4_extract := flow/extract.tcl
-SIG_5_5_vt      := flow/speed_s/vt_swap.tcl $(SDC)
+SIG_5_5_vt      := flow/speed_s/vt_swap.tcl flow/speed_s/vt_apply.py $(SDC)
 $(OUT)/5_3_eco.spef: $(OUT)/5_3_eco.odb $(SIG)/5_3_extract
 	EXTRACT_STAGE=5_3_eco $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOG)/5_3_extract.log
 $(OUT)/5_4_eco.spef: $(OUT)/5_4_eco.odb $(SIG)/5_4_extract
@@ -75,7 +77,10 @@ $(OUT)/5_4_eco.odb: $(OUT)/5_3_eco.odb $(OUT)/5_3_eco.spef $(SIG)/5_4_eco $(SIG)
 	fi
 	test -f $@
 $(OUT)/5_5_vt.odb: $(OUT)/5_4_eco.odb $(OUT)/5_4_eco.spef $(SIG)/5_5_vt
+	rm -f $@ $(OUT)/reports/vt_swap.txt
 	VT_SOURCE=5_4_eco VT_SETUP_TARGET=$(VT_SETUP_TARGET) $(OPENROAD) flow/speed_s/vt_swap.tcl 2>&1 | tee $(LOG)/5_5_vt.log
+	$(PYTHON_DB) flow/speed_s/vt_apply.py $(OUT)/5_4_eco.odb $(OUT)/reports/vt_swap.txt $@ $(OUT)/reports/vt_apply.txt \
+	  2>&1 | tee $(LOG)/5_5_vt_apply.log
 	test -f $@
 else
 

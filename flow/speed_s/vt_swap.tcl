@@ -8,6 +8,11 @@
 # routed database read -8.1 ps. The ECO times every net that its repair touches without wires
 # (EST-0027, no estimated parasitics), so a change on a path with long wires looks better there
 # than it is once the net is routed again. This stage changes no net, so it has no such error.
+#
+# This session only chooses the swaps and writes them to reports/vt_swap.txt. Its database is not
+# kept: the incremental global router that the resizer needs destroyed the detailed wires of 43
+# nets around the swapped cells at its end in run r20. vt_apply.py makes the swaps on the routed
+# database that this session read, and checks that no wire changes.
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 set_thread_count [expr {min($::env(THREADS), 8)}]
 
@@ -102,4 +107,3 @@ if {[sta::worst_slack -max] < 0} {
   puts "vt_swap: func setup at SS is [format %.1f [sta::worst_slack -max]] ps after the swaps"
   exit 1
 }
-write_db $::env(OUT)/5_5_vt.odb
