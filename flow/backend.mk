@@ -103,6 +103,11 @@ $(OUT)/reports/view_%_compare.txt: $(OUT)/reports/view_%.txt $(SIG)/timing_view
 	mv $@.new $@
 $(OUT)/reports/view_4_1_cts.txt: $(OUT)/4_1_cts.odb
 $(OUT)/reports/view_6_final.txt: $(OUT)/6_final.spef
+# The stage writes its view file, which has no recipe here, so make keeps the file's date from
+# before the stage ran: the comparison also depends on the stage itself, or a run carried on in
+# its folder keeps the last run's comparison
+$(OUT)/reports/view_4_1_cts_compare.txt: $(OUT)/4_1_cts.odb
+$(OUT)/reports/view_6_final_compare.txt: $(OUT)/6_final.spef
 check-view-tree: $(OUT)/reports/view_4_1_cts_compare.txt
 check-view-final: $(OUT)/reports/view_6_final_compare.txt
 
