@@ -286,12 +286,13 @@ record).
      - S keeps A's LVT tree. A tree change stays only if skew at SS is
        45.6 ps or less.
      - trials 1 to 4, r9 and r12 (``make report-clock`` on the tree
-       stage), r14c (``make report-clock CLOCK_STAGE=6_final``)
-     - met: A's LVT tree kept; without balancing 60.1 ps at SS on S's
-       tree stage (r9); with the balancing step after A's tree (a register
-       moved to a leaf, LVT buffers ahead of three early gates) 38.7 ps at
-       SS on the final database of r13 to r14c, sign-off's own figure 34.2
-       ps
+       stage), r14c and r20b (``make report-clock CLOCK_STAGE=6_final``)
+     - missed in release 1.3: 47.8 ps at SS on S's final database of r20b,
+       sign-off's own figure 43.5 ps. Met in release 1.2: A's LVT tree
+       kept; without balancing 60.1 ps at SS on S's tree stage (r9); with
+       the balancing step after A's tree (a register moved to a leaf, LVT
+       buffers ahead of three early gates) 38.7 ps at SS on the final
+       database of r13 to r14c, sign-off's own figure 34.2 ps
    * - W4
      - The clean run is not budgeted. A, B and S in series take most of a
        session, and two detailed routers at once need about 44 of 47 GB.
@@ -339,8 +340,8 @@ and by the clean runs of the release (the release 1.3 run record).
      - ``+test=core_reset``, ``tests/unit/core_reset/run.sh`` (random ring
        traffic against about 1,000 random core resets a run, at 909 and 833
        ps) and ``make test-core-reset-bad``
-     - passes on the RTL of A, B and S and on A's and B's netlists of run
-       r18; both bad copies fail
+     - passes on the RTL of A, B and S, on A's and B's netlists of run
+       r18 and on S's netlist of run r20b; both bad copies fail
 
 Checked without a fault
 -----------------------

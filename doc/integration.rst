@@ -235,7 +235,7 @@ release  stepping  run that made the views                         state
                    ``build/uppingham``
 1.3      B         ``make handoff-b`` on run r18 in                signed off (SIGNOFF PASS in r18, and ``--release``)
                    ``build/uppingham_b``
-1.3      S         ``make handoff-s`` on run r19 in                not signed off: r19 stopped in the timing ECO
+1.3      S         ``make handoff-s`` on run r20 in                signed off (SIGNOFF PASS in r20, and ``--release``)
                    ``build/uppingham_s``
 1.1      A         ``make handoff`` on run r8 in                   signed off (SIGNOFF PASS in r8, and ``--release``)
                    ``build/uppingham``
@@ -245,10 +245,11 @@ release  stepping  run that made the views                         state
 1.0      B         ``make handoff-b`` on B made from r3            signed off (SIGNOFF PASS)
 =======  ========  ==============================================  ========================================
 
-Run r18 built both steppings of 1.3 from an empty build folder, and run r19
+Run r18 built both steppings of 1.3 from an empty build folder, and run r20
 speed grade S (the release 1.3 run record). The views of 1.0 are rebuilt from
 commit 1776623, those of 1.1 from commit 1b2e970, and those of 1.3 from
-commit efcd4ec or a later commit of each release, each with
+commit efcd4ec for A and B and c74e4d7 for S, or a later commit of each
+release, each with
 ``make -j2 signoff THREADS=8`` (and ``make -j3 signoff-s THREADS=8`` for S)
 and then ``make handoff`` (``make handoff-s``) from an empty build folder.
 
@@ -303,14 +304,14 @@ chip floorplan, pin assignment and M8 grid made for A take S unchanged. S's
 function, register map and ``ID`` are stepping B's, so software sees a B.
 
 =============================  =====================================  =====================================
-item                           A 1.1 and B 1.1                        S (release 1.2)
+item                           A 1.3 and B 1.3                        S (release 1.3)
 =============================  =====================================  =====================================
 ``core_clk`` in ``func``       909 ps (1.1 GHz)                       833 ps (1.2 GHz)
 ``ring_clk``, test modes       4.0 ns; 10 ns                          as A
 port budgets                   400, 450 and 1,600 ps                  as A, in absolute time
-mean clock insertion at SS     307.5 ps                               310.2 ps
-port registers from the mean   10.7 ps at SS                          15.1 ps at SS
-workload power at TT           57.26 mW (A), 30.0 mW of it SRAM       62.12 mW, 32.76 mW of it SRAM
+mean clock insertion at SS     306.0 ps                               288.4 ps
+port registers from the mean   10.6 ps at SS                          14.9 ps at SS
+workload power at TT           56.99 mW (A), 30.0 mW of it SRAM       62.20 mW, 32.78 mW of it SRAM
 static IR, worst rail          1.17%                                  1.28%
 SRAM power basis               2.5 mW a macro                         2.73 mW a macro
 =============================  =====================================  =====================================
@@ -327,7 +328,8 @@ SRAM power basis               2.5 mW a macro                         2.73 mW a 
   ``core_clk`` and one on ``ring_clk``, but their own flops and order, since
   S is a different netlist. A test program must be generated from S's own
   list, ``scan_chains.txt`` in S's hand-off, kept in the repository as
-  ``doc/scan_chains/release_1.2_s.txt``.
+  ``doc/scan_chains/release_1.3_s.txt`` (1.2's as
+  ``doc/scan_chains/release_1.2_s.txt``).
 - S's views come from ``make handoff-s`` in ``build/uppingham_s``: GDS, LEF,
   Liberty for SS, TT and FF (one corner a session), netlist, SPEF, the SDC of
   each mode, the scan chain list, the spare map and the layout picture. The
@@ -335,11 +337,10 @@ SRAM power basis               2.5 mW a macro                         2.73 mW a 
 - S has spares of its own (``spare_map.csv``) for a later metal-only
   change. None is used in S.
 
-S 1.3, with the mended ring bridge, has no signed-off database yet (run r19
-stopped in S's timing ECO), so the figures here are S 1.2's, whose ring bridge
-is the old one. S 1.3 takes the same slot, since A 1.3's die, core, macros,
-pins and M7 straps equal A 1.1's slot list shape for shape.
+S 1.3 takes the same slot, since A 1.3's die, core, macros, pins and M7 straps
+equal A 1.1's slot list shape for shape.
 
 S's figures above come from sign-off's ``--record`` run and the clock report
-on S's signed-off final database (runs r13 to r14c in ``runs/speed_s.rst``),
-and its hand-off views from ``make handoff-s`` on that database.
+on S 1.3's signed-off final database (run r20b in the release 1.3 run
+record), A's and B's from run r18, and the hand-off views from
+``make handoff-s`` and ``make handoff`` on those databases.

@@ -432,8 +432,8 @@ shift order.
 
 Release 1.2 adds speed grade S in a layout of its own (see `Speed grade S`_),
 and keeps steppings A and B as released in 1.1. In release 1.3, S takes the
-mended ring bridge in a new layout in the same slot, which is not yet signed
-off.
+mended ring bridge in a new layout in the same slot (commit c74e4d7, run
+r20), so every mask of S differs from S 1.2's.
 
 Speed grade S
 -------------
@@ -477,7 +477,7 @@ repair stage on the finished placement.
 S's period, outline, Vt and SRAM power live in files that only S's stages
 read: ``constraints/speed_s/``, ``flow/speed_s/``, ``flow/speed_s.mk``,
 ``designs/uppingham_s.json`` and ``signoff/uppingham_s.toml``. A's and B's
-stage signatures must equal those of release 1.1 (``make
+stage signatures must equal those of release 1.3's run r18 (``make
 check-signatures``), so both rebuild as released. S shares no mask with A or
 B, and its scan chains have an order of their own.
 

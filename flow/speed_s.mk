@@ -206,7 +206,7 @@ paths-s: run-dir-s
 
 # SIGN-OFF
 # S alone from an empty build folder. A and B are not built: their stage signatures must equal
-# those of release 1.1.
+# those of release 1.3's run r18 (runs/signatures_r18.txt).
 S_STATUS := $(S_DIR)/reports/signoff_status
 signoff-s: check-signatures checks-s
 	mkdir -p $(S_STATUS)

@@ -202,7 +202,176 @@ legalization left one overlap::
     [ERROR DPL-0033] detailed placement checks failed.
 
 Its global route had read -22.6 ps of func setup at SS after legalization,
-against -11.5 ps in r13. The cause of the overlap was not traced: the ECO
-locks every cell that was placed before the repair, and pads the cells that
-it adds by one site, and this pair did not fit. S 1.3 is therefore not signed
-off.
+against -11.5 ps in r13.
+
+S: the ECO's legalization, run r19b
+-----------------------------------
+
+The ECO locked every cell that was placed before its repair, resized cells
+too. A cell that the repair sized up kept its old place, and it overlapped a
+buffer that ``repair_design`` had added beside it. Commit 2d492e9 leaves
+cells whose footprint changed free and padded, like added cells, and counts a
+pin on a resized cell as changed, so that its nets are routed again. A swap
+of threshold voltage keeps the footprint and stays locked. A's copy of the
+ECO locks resized cells in the same way; A's ECO in r18 resized none.
+
+Run r19b is ``make -j3 signoff-s THREADS=8`` in r19's folder at 2d492e9. Only
+the timing ECO and the stages after it ran:
+
+- The ECO read func setup at SS -14.5 ps before its repair and +6.0 ps after
+  it, in its own view. It added 5 delay cells for test-mode hold and 19
+  repeaters for 7 slew misses, moved 4 resized cells, and listed 55 nets to
+  route again.
+- The ECO's route stopped three times on a pin without an access point
+  (DRT-1231): ``u_filter_pass.u_kernel_select.next_coefficients[153]_reg/SE``
+  in the first iteration of attempt 1,
+  ``u_thin_cascade.g_stage[3].u_stage.u_window.next_line2[25]_reg/SI`` in the
+  third iteration of attempt 2, and
+  ``u_thin_cascade.g_stage[4].u_stage.u_window.shift_line2[17]_reg/SE`` in the
+  third iteration of attempt 3. Attempt 4, the last that the driver allows,
+  went 602, 149, 144 and 0 markers in about 45 minutes. The router moved the
+  wires of 112 other nets, and the route checker found no marker on a
+  changed net. Every attempt repeats the one before it exactly until it
+  meets the new pin.
+- Every check of ``checks-s`` passed, and sign-off failed two items::
+
+      FAIL  electrical   10 of 19 items passed, 456 s
+              fail slew/func/SS: 2 pins over; worst u_ring_cdc.u_sync_core_reset.g3/A1 0.3977 ns (at most 0.32), u_ring_cdc.u_sync_core_reset.first_stage_n_reg/RESETN 0.3977 ns (at most 0.32)
+      FAIL  slack        68 of 69 items passed, 459 s
+              fail setup/func/SS: -0.008122 ns (at least 0), u_map_control.field_buffer_reg/QN to u_field_pass.u_orient_smooth.next_y[2][9]_reg/D; 4 of 21897 endpoints miss, by 0.02054 ns in all
+      SIGNOFF FAIL uppingham_s (not signed off): 26 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Both misses were invisible to the ECO. Its repair times every net that its
+own edits touch without wires (EST-0027, no estimated parasitics):
+
+- The four setup misses run from ``u_map_control.field_buffer_reg`` through
+  ``wire14425`` (31 loads) and ``wire14424``, whose input arrives 69.3 ps
+  after its driver's output, to ``u_field_pass.u_orient_smooth.next_y``.
+  OpenSTA on the routed database before the ECO, with its extracted
+  parasitics, read -7.03 ps on the worst of them, and on the final database
+  -8.12 ps: the ECO's pin swap on ``u_map_control.g184`` cost 1.4 ps, which
+  its view had counted as a gain.
+- ``net13454`` carries ``core_rst_n`` from its input buffer at the south edge
+  to the ring side's reset synchronizer 150 um north. Before the ECO it had
+  25.2 fF of wire and 299.5 ps of slew at SS. The ECO's delay cells for the
+  core reset synchronizer split it, and routed again it had 30.0 fF and 397.7
+  ps.
+
+S: repairs on the routed database, run r19c
+-------------------------------------------
+
+Commit 7b6f43d gives S two stages after the ECO's route, each on a fresh
+extraction of the routed database:
+
+- ``5_4_eco`` (``flow/speed_s/eco_slew.tcl``) repairs slew and capacitance
+  and routes the changed nets by the ECO's route. With a 20% margin, a first
+  try in r19's folder at 7b6f43d added 147 repeaters, resized 33 cells and
+  listed 288 nets to route again, and was stopped; commit 68d47be repairs
+  to the limits themselves.
+- ``5_5_vt`` (``flow/speed_s/vt_swap.tcl``) repairs setup by
+  threshold-voltage swaps alone. A swap moves no pin and no wire, so the
+  extracted parasitics stay true and the stage's view is sign-off's. The
+  stage fails if any cell was added, removed, moved or given another
+  footprint, or if setup at SS is still negative.
+
+On r19b's final database the swaps alone took func setup at SS from -8.1 to
++1.7 ps (17 cells, all in ``orient_smooth`` but one buffer). That trial ran
+outside the flow; the stage itself ran in r19c.
+
+Run r19c is ``make -j3 signoff-s THREADS=8`` in r19's folder at 68d47be. Its
+``5_4_eco`` added one repeater (``wire19266``) and listed 2 nets to route
+again. The machine was replaced in the stages after it, and r19c's folder was
+lost with it; none of its later figures were read.
+
+S: clean run r20
+----------------
+
+Run r20 is ``make -j3 signoff-s THREADS=8`` from an empty build folder in a
+clean clone at 68d47be: 1 hour 29 minutes, peak 21.8 GB, on a machine
+faster than r19's.
+
+- Global route after legalization read func setup at SS -22.6 ps (TNS -205.5
+  ps) and hold +5.9 ps, the figures of r19.
+- Detailed route: 0 markers after 24.6 minutes.
+- The timing ECO read func setup at SS -21.3 ps before its repair and +6.3
+  ps after it, in its own view. It added 4 delay cells for test-mode hold,
+  repaired 2 slew misses and listed 60 nets to route again. Its route ended
+  clean at the first attempt (0 router markers, 112 other nets rerouted),
+  and its checker found 0 markers on the 172 nets around them.
+- ``5_4_eco`` on the fresh extraction: func setup at SS -5.1 ps, 0 slew and 0
+  capacitance misses, nothing changed.
+- ``5_5_vt``: 15 swaps from LVT to SLVT, 14 of them in
+  ``u_field_pass.u_orient_smooth``, took func setup at SS from -5.1 to +5.0
+  ps in the stage's view, with hold unchanged.
+- Every check of ``checks-s`` passed, and sign-off failed three items on the
+  same 43 nets::
+
+      FAIL  lvs          6 of 7 items passed, 147 s
+              fail opens: 43 of 63548 nets open: field_map_rdata[73] (u_field_pass.u_orient_smooth.g2720/B on M1 at 69.309 32.750 um does not reach rebuffer16054/A), ...
+      FAIL  parasitics   0 of 3 items passed, 165 s
+              fail SS: 43 of 63536 loaded nets have no or partial parasitics (unrouted or open?): _08335_, _08350_, _08391_, _09622_, _11415_ and 38 more
+      FAIL  routing      5 of 6 items passed, 478 s
+      SIGNOFF FAIL uppingham_s (not signed off): 24 passed; failed: routing, lvs, parasitics; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+  Slack passed (func setup at SS +5.81 ps, hold at FF +6.05 ps), and so did
+  electrical.
+
+Eight of the 43 nets, read by name, had wires in ``5_4_eco.odb`` and none in
+``5_5_vt.odb`` or ``6_final.odb``: the swap session's incremental global router, which the resizer needs, destroyed
+the detailed wires of nets around the swapped cells at its end. Commit
+c74e4d7 keeps only that session's choice of swaps. ``flow/speed_s/vt_apply.py``
+makes them on ``5_4_eco.odb`` by ``dbInst::swapMaster``, refuses a master
+whose size, pins or metal obstructions differ, and fails if any net's wire
+differs afterwards, shape for shape. Its comparison is checked in each run
+by destroying one wire in memory after the database is written. On r20's
+``5_4_eco.odb`` it made the 15 swaps and found 0 of 63,536 wired nets
+changed. The script was not run against r20's first ``5_5_vt.odb``, which
+the next run replaced.
+
+Run r20b is ``make -j3 signoff-s THREADS=8`` in r20's folder at c74e4d7. Only
+the swap stage and the stages after it ran. The swap session chose the same
+15 swaps, and ``vt_apply.py`` made them with 0 of 63,536 wired nets changed.
+Every check of ``checks-s`` passed, and sign-off passed::
+
+    PASS  lvs          7 of 7 items passed, 129 s
+    PASS  parasitics   3 of 3 items passed, 204 s
+    PASS  slack        69 of 69 items passed, 205 s
+    PASS  routing      6 of 6 items passed, 378 s
+    SIGNOFF PASS uppingham_s: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Sign-off's figures: func setup at SS +4.98 ps (TT +74.6, FF +112.3), from
+``u_map_control.field_buffer_reg`` to ``u_field_pass.u_orient_smooth.next_y``
+as in r19b; hold at FF +6.05 ps (SS +29.3, TT +19.1); cell area 9,503.8 um²;
+power on the workload at TT 62.20 mW, 32.78 mW of it in the SRAMs; static IR
+1.28% (8.95 mV); clock slew at TT 18.9 ps at the worst clock pin; 64,465
+placed cells. ``make report-clock CLOCK_STAGE=6_final``: ``core_clk`` skew
+at SS 47.8 ps and mean insertion 288.4 ps, above S's own target of 45.6 ps;
+sign-off's own skew figure 43.5 ps. ``make check-cells``: SLVT 3.60% (2,318
+of 64,465 cells), spares 2.08% of the cell area. ``make report-hold-cells``:
+2,976 hold cells.
+
+The make rule of the final database's view check depended on the view file
+alone, whose date make had read before the stage wrote it, so r20b kept r20's
+comparison and did not run the check. Commit ac7b22d makes each comparison
+depend on its stage too, and ``make s-check-view-final`` in r20's folder at
+that commit then ran it: the repair session's figures and fresh sessions of
+one corner agree within 0.99 ps (fast setup +111.29 against +112.28 ps), the
+other three exactly.
+
+``make handoff-s`` in the same folder wrote S's hand-off views. Its scan
+chain list (eight chains, 10,439 flops) is kept as
+``doc/scan_chains/release_1.3_s.txt``, and the layout picture and spare map
+as ``runs/uppingham_s_layout.png`` and ``runs/uppingham_s_spares.png``.
+
+``signoff run signoff/uppingham_s.toml -D out=build/uppingham_s -j 6
+--release --out build/signoff_release_s`` on the same database::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS uppingham_s: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+S 1.3 is signed off on r20b's database. Its design and flow are those of
+commit c74e4d7; commit ac7b22d changes only the make rule of the view checks.
+
+Run r21, ``make -j3 signoff-s THREADS=8`` from an empty build folder in a
+clean clone at c74e4d7, was started beside r20b and had not ended when this
+record was written.

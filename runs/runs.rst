@@ -137,6 +137,10 @@ r14c: r13's folder to sign-off (v)         signed off      +2.97     0          
 r15: clean run at 8249e74 (w)              sign-off FAIL   -2.5      -17.0      not read    0          0      not read
 r17: S 1.3, clean run (x)                  clock tree      not read  not read   not read    not run    no     not read
 r19: S 1.3, run and its folder (y, z)      timing ECO      -22.6     -205.5     +5.9        0          0      not read
+r19b: r19's folder from the ECO (aa)       sign-off FAIL   -8.1      -20.5      not read    0          0      not read
+r19c: r19's folder, new stages (bb)        slew repair     lost      lost       lost        lost       lost   lost
+r20: S 1.3, clean run at 68d47be (cc)      sign-off FAIL   +5.8      0          +6.1        0          0      9,504
+r20b: r20's folder from the swaps (dd)     signed off      +5.0      0          +6.1        0          0      9,504
 =========================================  ==============  ========  =========  ==========  =========  =====  ==========
 
 (m) Trial 3 is run r9 up to the global route: its databases are the same,
@@ -180,3 +184,20 @@ r19: S 1.3, run and its folder (y, z)      timing ECO      -22.6     -205.5     
     folder at efcd4ec from the tree stage. r18 signed off A and B; r19
     stopped in S's timing ECO on an overlap (DPL-0033).
 (z) WNS, TNS and hold are S's global route after legalization.
+(aa) Run r19b, ``make -j3 signoff-s THREADS=8`` in r19's folder at 2d492e9
+    from the timing ECO: the ECO's route was clean at its fourth attempt;
+    sign-off failed slack (figures from its failure line) and electrical
+    (397.7 ps of slew at SS on the core reset's net to the ring side).
+(bb) Run r19c, the same at 68d47be: the slew repair on the extracted routed
+    ECO added one repeater; the folder was lost with its machine in the
+    stages after it.
+(cc) Run r20, ``make -j3 signoff-s THREADS=8`` from an empty build folder in
+    a clean clone at 68d47be: 1 hour 29 minutes, peak 21.8 GB; the detailed
+    router ended with no marker after 24.6 minutes, and the ECO's route was
+    clean at its first attempt. Sign-off failed routing, LVS and parasitics
+    on 43 nets whose wires the swap stage had lost; slack, read without
+    those wires, passed (sign-off's figures).
+(dd) r20's folder carried on by ``make -j3 signoff-s THREADS=8`` at c74e4d7
+    from the swap stage: SIGNOFF PASS with ``--record``, then ``signoff run
+    --release`` on the same database. Sign-off's figures: setup at SS, hold
+    at FF, final cell area.

@@ -33,17 +33,17 @@ uppingham_b,timed_endpoints,65865
 uppingham_b,wire_length_um,305867
 uppingham_s,bench_frame_cycles,9216
 uppingham_s,bench_frame_pixels,9216
-uppingham_s,cell_area_um2,9544.91
+uppingham_s,cell_area_um2,9503.78
 uppingham_s,core_area_um2,25704.4
 uppingham_s,die_area_um2,26401.7
-uppingham_s,excepted_endpoints,526
+uppingham_s,excepted_endpoints,810
 uppingham_s,exceptions,26
 uppingham_s,frame_cycles_per_pixel,1
-uppingham_s,hold_slack_ns,0.006455
+uppingham_s,hold_slack_ns,0.006052
 uppingham_s,max_delays_ns,10.833
 uppingham_s,period_ns,0.833
-uppingham_s,power_mw,62.1226
-uppingham_s,setup_slack_ns,0.002972
+uppingham_s,power_mw,62.1953
+uppingham_s,setup_slack_ns,0.004982
 uppingham_s,synth_cells,57580
-uppingham_s,timed_endpoints,65954
-uppingham_s,wire_length_um,303874
+uppingham_s,timed_endpoints,65982
+uppingham_s,wire_length_um,306579

@@ -26,3 +26,6 @@ and ``make handoff-s`` run on each final database.
   database of the release run r18 (eight chains, 10,421 flops). The list
   that ``make handoff-b`` wrote from B's final database of the same run
   equals it line for line below the first line.
+- ``release_1.3_s.txt`` is speed grade S's order in release 1.3 (eight
+  chains, 10,439 flops), written by ``make handoff-s`` from S's signed-off
+  final database of run r20b.
