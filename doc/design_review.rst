@@ -299,8 +299,11 @@ record).
      - medium
      - S is signed off by its own clean run, and A and B are shown unchanged
        by their signatures. One detailed router runs at a time.
-     - r9, r11, r12, r13, r15
-     - open: r9, r11 and r13 ran from an empty folder and stopped in the
+     - r9, r11, r12, r13, r15; in release 1.3 r20 and r21
+     - met in release 1.3: r21, one clean run at S 1.3's commit c74e4d7,
+       gave SIGNOFF PASS and ``--release``, and its final database equals
+       that of r20b (release 1.3 run record). Open in release
+       1.2: r9, r11 and r13 ran from an empty folder and stopped in the
        route of the timing ECO's nets; r12 was lost with its machine; r13's
        folder reached SIGNOFF PASS and ``--release`` after three more
        ``make`` calls from the ECO (r14 to r14c); r15, one clean run at the

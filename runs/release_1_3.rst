@@ -325,7 +325,8 @@ whose size, pins or metal obstructions differ, and fails if any net's wire
 differs afterwards, shape for shape. Its comparison is checked in each run
 by destroying one wire in memory after the database is written. On r20's
 ``5_4_eco.odb`` it made the 15 swaps and found 0 of 63,536 wired nets
-changed. The script was not run against r20's first ``5_5_vt.odb``, which
+changed. On a copy of the swap report with one line added that it does
+not know, it stopped on that line with exit status 1. The script was not run against r20's first ``5_5_vt.odb``, which
 the next run replaced.
 
 Run r20b is ``make -j3 signoff-s THREADS=8`` in r20's folder at c74e4d7. Only
@@ -372,6 +373,23 @@ as ``runs/uppingham_s_layout.png`` and ``runs/uppingham_s_spares.png``.
 S 1.3 is signed off on r20b's database. Its design and flow are those of
 commit c74e4d7; commit ac7b22d changes only the make rule of the view checks.
 
-Run r21, ``make -j3 signoff-s THREADS=8`` from an empty build folder in a
-clean clone at c74e4d7, was started beside r20b and had not ended when this
-record was written.
+S: clean run r21
+----------------
+
+Run r21 is ``make -j3 signoff-s THREADS=8`` from an empty build folder in a
+clean clone at c74e4d7, started beside r20b: 1 hour 34 minutes, peak 21.9
+GB. Its global route, timing ECO (-21.3 to +6.3 ps in its own view, 60 nets,
+route clean at the first attempt) and swaps (the same 15, 0 wires changed)
+read as r20's and r20b's, and the detailed router ended with 0 markers after
+27.1 minutes. Both view checks ran from the empty folder: the tree stage
+within 0.35 ps and the final database within 0.99 ps. Every check of
+``checks-s`` passed, and::
+
+    SIGNOFF PASS uppingham_s: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+with the figures of r20b. Its ``5_5_vt.odb`` and ``6_final.odb`` equal
+r20b's byte for byte (``cmp``). ``signoff run signoff/uppingham_s.toml -D
+out=build/uppingham_s -j 8 --release --out build/signoff_release_s`` in r21's
+folder::
+
+    SIGNOFF PASS uppingham_s: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults

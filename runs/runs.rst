@@ -141,6 +141,7 @@ r19b: r19's folder from the ECO (aa)       sign-off FAIL   -8.1      -20.5      
 r19c: r19's folder, new stages (bb)        slew repair     lost      lost       lost        lost       lost   lost
 r20: S 1.3, clean run at 68d47be (cc)      sign-off FAIL   +5.8      0          +6.1        0          0      9,504
 r20b: r20's folder from the swaps (dd)     signed off      +5.0      0          +6.1        0          0      9,504
+r21: S 1.3, clean run at c74e4d7 (ee)      signed off      +5.0      0          +6.1        0          0      9,504
 =========================================  ==============  ========  =========  ==========  =========  =====  ==========
 
 (m) Trial 3 is run r9 up to the global route: its databases are the same,
@@ -201,3 +202,7 @@ r20b: r20's folder from the swaps (dd)     signed off      +5.0      0          
     from the swap stage: SIGNOFF PASS with ``--record``, then ``signoff run
     --release`` on the same database. Sign-off's figures: setup at SS, hold
     at FF, final cell area.
+(ee) Run r21, ``make -j3 signoff-s THREADS=8`` from an empty build folder in
+    a clean clone at c74e4d7: 1 hour 34 minutes, peak 21.9 GB; SIGNOFF PASS
+    with ``--record`` and then with ``--release``, and its final database
+    equals r20b's byte for byte. Sign-off's figures.

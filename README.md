@@ -22,9 +22,10 @@ that meets a core reset is never carried out after it. All three parts take
 the mended RTL. A 1.3 is a new base-layer revision of A (every mask changes),
 and B 1.3 is its metal-only respin (metal masks only, against A 1.3). Run r18
 signed off A 1.3 (SIGNOFF PASS with `--record`) and B 1.3 (SIGNOFF PASS with `--record`), and `signoff run --release` passed on both databases. Speed grade S
-takes the same RTL in a new layout of its own in A's slot. Run r20 signed off
-S 1.3 (SIGNOFF PASS with `--record`), and `signoff run --release` passed on
-its database.
+takes the same RTL in a new layout of its own in A's slot. Run r21, a clean
+run at S's release commit, signed off S 1.3 (SIGNOFF PASS with `--record`),
+and `signoff run --release` passed on its database, which equals that of run
+r20b byte for byte.
 
 ![final routed layout of speed grade S, M2 to M7](runs/uppingham_s_layout.png)
 
@@ -40,7 +41,7 @@ slot.
 | 1.0 | commit 1776623 | r3, `make -j2 signoff THREADS=8` at commit 90f451d, whose stages are those of 1776623 | first release of both steppings | HB cells 5,930; cell area 9,648.3 um²; power 57.34 mW; skew 57.6 ps and insertion 307.8 ps at SS; func setup at SS +7.5 ps, hold at FF +8.3 ps | `git checkout 1776623`, empty `build/`, `make -j2 signoff THREADS=8` |
 | 1.1 | commit 1b2e970 | r8: `make -j2 signoff THREADS=8` from an empty build folder in a clean clone at 905694a, then `signoff run --release` on both databases (runs r4 to r7 before it found and fixed the ECO's misses) | scan chains restitched by clock leaf in the tree stage; SRAM clock buffers hung where each pin arrives nearest the registers' mean; every repair stage reads its parasitics before its constraints; the timing ECO repairs slew on the extracted wires and checks corner spacing around the nets it routes | HB cells 5,930 to 2,687; cell area 9,648.3 to 9,317.8 um²; power 57.34 to 57.26 mW; `core_clk` skew at SS 57.6 to 45.6 ps, insertion 307.8 to 307.5 ps; func setup at SS +7.5 to +10.2 ps, hold at FF +8.3 to +6.7 ps | `git checkout 1b2e970` (or a later commit of this release), empty `build/`, `make -j2 signoff THREADS=8` |
 | 1.2 | S: commit 8249e74 (A and B as 1.1) | r9: `make signoff-s THREADS=8` from an empty build folder in a clean clone at aa22117, stopped at the timing ECO's held-net route; r10: `make -j3 signoff-s THREADS=8` at c1e2d37 in r9's folder from the timing ECO on; r11: `make -j3 signoff-s THREADS=8` from an empty build folder in a clean clone at 25c532f, stopped in the ECO's route; r12: the same at aca7d3e, lost in detailed route with its machine; r13: the same at f3b7abd, stopped in the ECO's route on DRT-1231; r14, r14b, r14c: r13's folder from the timing ECO at ce678c4, b51303a and 8249e74, SIGNOFF PASS with `--record`, then `signoff run --release` on the same database (29 passed); r15: `make -j3 signoff-s THREADS=8` from an empty build folder in a clean clone at 8249e74, every stage and check passed, sign-off failed slack (func setup at SS -2.5 ps, 11 endpoints) | speed grade S added: B's function at 833 ps on A's outline, pins and straps, with S's own patch (`block_finish` multiplicand registered a phase ahead), S's own constraints, floorplan, pins, global placement, clock balancing after A's tree, timing ECO and route of the ECO's nets with retries on pins without access points | S: func setup at SS +2.97 ps, hold at FF +6.5 ps; `core_clk` skew at SS 38.7 ps, insertion 310.2 ps; HB cells 3,010; cell area 9,544.9 um²; power 62.12 mW; SLVT 2.38% | `git checkout` the release commit, empty `build/`, `make signoff-s THREADS=8` |
-| 1.3 | A and B: commit efcd4ec; S: commit c74e4d7 | r16 (A and B) and r17 (S), from empty build folders at 54d43e5 and 7795000, stopped after the tree stage; r18: `make -j2 signoff THREADS=8` from an empty build folder in a clean clone at 284a8c4, stopped at the tree's view check and at the clock report before global route, carried on in its folder at efcd4ec from the tree stage with `-o` on the tree's view-check report, SIGNOFF PASS for A and B with `--record`, then `signoff run --release` on both; r19: `make -j3 signoff-s THREADS=8` likewise for S, stopped in S's timing ECO, carried on from the ECO at 2d492e9 (r19b, sign-off failed slack and slew) and 68d47be (r19c, lost with its machine); r20: `make -j3 signoff-s THREADS=8` from an empty build folder in a clean clone at 68d47be, sign-off failed on 43 nets whose wires the swap stage had lost; r20b: r20's folder carried on at c74e4d7 from the swap stage, SIGNOFF PASS for S with `--record`, then `signoff run --release` | `ring_cdc` mended: the ring side sees every core reset through a reset synchronizer cleared by the pin, ends an access that meets it with an error response and never offers it again, and the core side waits for the ring side's release after its own reset; the ring reset synchronizers are placed at the ring registers' mean; the tree stage moves registers hung above the leaves to a leaf; S's timing ECO frees and routes again the cells it resizes; S extracts its routed ECO again, repairs slew on it, and closes setup by threshold-voltage swaps made by odb on the routed database | A: func setup at SS +10.2 to +7.6 ps, hold at FF +6.7 to +5.7 ps; HB cells 2,687 to 2,758; power 57.26 to 56.99 mW; `core_clk` skew at SS 45.6 to 62.9 ps, insertion 307.5 to 306.0 ps; cell area 9,317.8 to 9,318.0 um². S (against 1.2): func setup at SS +3.0 to +5.0 ps, hold at FF +6.5 to +6.1 ps; skew at SS 38.7 to 47.8 ps, insertion 310.2 to 288.4 ps; HB cells 3,010 to 2,976; cell area 9,544.9 to 9,503.8 um²; power 62.12 to 62.20 mW | `git checkout` the release commit, empty `build/`, `make -j2 signoff THREADS=8` for A and B, `make -j3 signoff-s THREADS=8` for S |
+| 1.3 | A and B: commit efcd4ec; S: commit c74e4d7 | r16 (A and B) and r17 (S), from empty build folders at 54d43e5 and 7795000, stopped after the tree stage; r18: `make -j2 signoff THREADS=8` from an empty build folder in a clean clone at 284a8c4, stopped at the tree's view check and at the clock report before global route, carried on in its folder at efcd4ec from the tree stage with `-o` on the tree's view-check report, SIGNOFF PASS for A and B with `--record`, then `signoff run --release` on both; r19: `make -j3 signoff-s THREADS=8` likewise for S, stopped in S's timing ECO, carried on from the ECO at 2d492e9 (r19b, sign-off failed slack and slew) and 68d47be (r19c, lost with its machine); r20: `make -j3 signoff-s THREADS=8` from an empty build folder in a clean clone at 68d47be, sign-off failed on 43 nets whose wires the swap stage had lost; r20b: r20's folder carried on at c74e4d7 from the swap stage, SIGNOFF PASS for S with `--record`, then `signoff run --release`; r21: `make -j3 signoff-s THREADS=8` from an empty build folder in a clean clone at c74e4d7, SIGNOFF PASS with `--record`, final database equal to r20b's byte for byte | `ring_cdc` mended: the ring side sees every core reset through a reset synchronizer cleared by the pin, ends an access that meets it with an error response and never offers it again, and the core side waits for the ring side's release after its own reset; the ring reset synchronizers are placed at the ring registers' mean; the tree stage moves registers hung above the leaves to a leaf; S's timing ECO frees and routes again the cells it resizes; S extracts its routed ECO again, repairs slew on it, and closes setup by threshold-voltage swaps made by odb on the routed database | A: func setup at SS +10.2 to +7.6 ps, hold at FF +6.7 to +5.7 ps; HB cells 2,687 to 2,758; power 57.26 to 56.99 mW; `core_clk` skew at SS 45.6 to 62.9 ps, insertion 307.5 to 306.0 ps; cell area 9,317.8 to 9,318.0 um². S (against 1.2): func setup at SS +3.0 to +5.0 ps, hold at FF +6.5 to +6.1 ps; skew at SS 38.7 to 47.8 ps, insertion 310.2 to 288.4 ps; HB cells 3,010 to 2,976; cell area 9,544.9 to 9,503.8 um²; power 62.12 to 62.20 mW | `git checkout` the release commit, empty `build/`, `make -j2 signoff THREADS=8` for A and B, `make -j3 signoff-s THREADS=8` for S |
 
 Every mask of A differs between 1.0, 1.1 and 1.3, since each of those
 releases places A again. B of each release is metal-only against the A of
@@ -98,13 +99,14 @@ Closed at this commit for release 1.3 (`runs/release_1_3.rst`):
   SRAMs; static IR 1.28% (8.95 mV); DRC 3 of 3, LVS 7 of 7, routing 6 of 6,
   crossings 9 of 9. Hand-off views by `make handoff-s` on that database; its
   scan chain list is `doc/scan_chains/release_1.3_s.txt`.
+- S 1.3 from one clean run at its release commit: run r21, `make -j3
+  signoff-s THREADS=8` from an empty build folder in a clean clone at
+  c74e4d7 (1 hour 34 minutes, peak 21.9 GB), gave SIGNOFF PASS with
+  `--record` (27 items passed), and its final database equals r20b's byte
+  for byte; `signoff run --release` on it passed too (28 items).
 
 Open:
 
-- S 1.3 was signed off on a run carried on in its folder (r20b: r20's
-  folder from the swap stage at c74e4d7), not on one clean run at its
-  release commit. Run r21, `make -j3 signoff-s THREADS=8` from an empty
-  build folder in a clean clone at c74e4d7, had not ended at this commit.
 - S's `core_clk` skew at SS is 47.8 ps on the final database of r20b
   (sign-off's own figure 43.5 ps), above S's own target of 45.6 ps (A 1.1's)
   and the aim of 40 ps; S 1.2 had 38.7 ps.
@@ -135,10 +137,17 @@ Open:
   B's databases do not depend on it. A's script is left as it was, because
   A 1.3's stage signatures rest on it; a later A run should take S's mend.
 - About 64,000 placed cells against the plan's 50,000.
-- S's tree stage does not repeat byte for byte between runs with the same
-  inputs and thread count; a likely cause is the removal of unloaded buffers
-  in the order of their object handles in `flow/cts.tcl`, reasoned and not
-  shown. The ECO route's retry allows four attempts.
+- S's tree stage did not repeat byte for byte between runs of release 1.2
+  with the same inputs and thread count; a likely cause is the removal of
+  unloaded buffers in the order of their object handles in `flow/cts.tcl`,
+  reasoned and not shown. In release 1.3, r20 and r21 gave the same
+  databases byte for byte from synthesis to the final stage, so the cause
+  was not seen again, and it is not shown to be gone.
+- The ECO route's retry allows four attempts, and r19b needed all four
+  (DRT-1231 on pins that are 1 um strips of M2); r20 and r21 needed one.
+  Around the ECO's changed nets the router also moved the wires of 112
+  other nets, the roots of `core_clk` and `ring_clk` among them; sign-off
+  timed the result.
 
 ## Targets and results
 
