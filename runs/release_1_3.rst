@@ -388,7 +388,10 @@ within 0.35 ps and the final database within 0.99 ps. Every check of
     SIGNOFF PASS uppingham_s: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 with the figures of r20b. Its ``5_5_vt.odb`` and ``6_final.odb`` equal
-r20b's byte for byte (``cmp``). ``signoff run signoff/uppingham_s.toml -D
+r20b's byte for byte (``cmp``), as do its databases of synthesis, the
+power grid, detailed placement, the tree, global and detailed routing and
+the ECOs. The two ``6_final.gds`` files differ in 1,002 bytes, the first of
+them in the library's date record; the others were not read. ``signoff run signoff/uppingham_s.toml -D
 out=build/uppingham_s -j 8 --release --out build/signoff_release_s`` in r21's
 folder::
 

@@ -140,9 +140,10 @@ Open:
 - S's tree stage did not repeat byte for byte between runs of release 1.2
   with the same inputs and thread count; a likely cause is the removal of
   unloaded buffers in the order of their object handles in `flow/cts.tcl`,
-  reasoned and not shown. In release 1.3, r20 and r21 gave the same
-  databases byte for byte from synthesis to the final stage, so the cause
-  was not seen again, and it is not shown to be gone.
+  reasoned and not shown. In release 1.3, r21 and r20's folder (carried on
+  as r20b) hold the same databases byte for byte at every stage compared,
+  from synthesis to the final stage, so the cause was not seen again; it is
+  not shown to be gone.
 - The ECO route's retry allows four attempts, and r19b needed all four
   (DRT-1231 on pins that are 1 um strips of M2); r20 and r21 needed one.
   Around the ECO's changed nets the router also moved the wires of 112
