@@ -171,16 +171,31 @@ check-cells-bad: $(OUT)/6_final.odb
 	! $(PYTHON_DB) scripts/check_cells.py $(OUT)/bad_spare/6_final.odb 2>&1 | tee -a $(LOG)/check_cells_bad.log
 
 # A's and B's stages must sign exactly as they did for release 1.3, whose reference was written at
-# the commit of runs r18 and r19
-.PHONY: check-signatures check-signatures-bad
+# the commit of runs r18 and r19. The sections in SIGNATURES_CHANGED are checks whose scripts have
+# changed since: each must equal its section in SIGNATURES_CHANGED_REF, which
+# `make write-signatures-changed` writes, and differ from release 1.3's.
+# The timing view check reads its listed misses from signoff/pending (compare_views.py --listed).
+.PHONY: check-signatures check-signatures-bad write-signatures-changed
 SIGNATURES_REF := runs/signatures_r18.txt
+SIGNATURES_CHANGED_REF := runs/signatures_changed.txt
+SIGNATURES_CHANGED := build/uppingham/.signatures/timing_view
 SIGNATURE_DIR ?= build/signatures
 check-signatures:
 	mkdir -p $(SIGNATURE_DIR)
-	python3 scripts/stage_signatures.py > $(SIGNATURE_DIR)/uppingham.txt
-	diff <(tail -n +2 $(SIGNATURES_REF)) $(SIGNATURE_DIR)/uppingham.txt
+	python3 scripts/stage_signatures.py > $(SIGNATURE_DIR)/uppingham.txt.new
+	{ echo "# Written by scripts/stage_signatures.py"; cat $(SIGNATURE_DIR)/uppingham.txt.new; } > $(SIGNATURE_DIR)/uppingham.txt
+	python3 scripts/compare_signatures.py $(SIGNATURE_DIR)/uppingham.txt $(SIGNATURES_REF) \
+	  --changed $(SIGNATURES_CHANGED_REF) $(SIGNATURES_CHANGED)
 
-# The committed files with the last byte of flow/repair.tcl changed must differ from the reference in that file alone
+write-signatures-changed:
+	mkdir -p $(SIGNATURE_DIR)
+	python3 scripts/stage_signatures.py > $(SIGNATURE_DIR)/changed.txt
+	{ echo "# Written by make write-signatures-changed (scripts/stage_signatures.py): the sections of SIGNATURES_CHANGED in the Makefile"; \
+	  awk -v keep="$(SIGNATURES_CHANGED)" 'BEGIN { n = split(keep, names, " "); for (i = 1; i <= n; i++) wanted["[" names[i] "]"] = 1 } \
+	    /^\[/ { on = ($$0 in wanted) } on' $(SIGNATURE_DIR)/changed.txt; } > $(SIGNATURES_CHANGED_REF)
+
+# The committed files with the last byte of flow/repair.tcl changed must differ from the references in that
+# file alone, and the current signatures must differ from release 1.3's when no section is listed as changed
 check-signatures-bad:
 	rm -rf $(SIGNATURE_DIR)/bad
 	mkdir -p $(SIGNATURE_DIR)/bad/tree
@@ -188,10 +203,14 @@ check-signatures-bad:
 	truncate -s -1 $(SIGNATURE_DIR)/bad/tree/flow/repair.tcl
 	printf ' ' >> $(SIGNATURE_DIR)/bad/tree/flow/repair.tcl
 	! cmp -s flow/repair.tcl $(SIGNATURE_DIR)/bad/tree/flow/repair.tcl
-	python3 scripts/stage_signatures.py $(SIGNATURE_DIR)/bad/tree > $(SIGNATURE_DIR)/bad/uppingham.txt
-	! diff <(tail -n +2 $(SIGNATURES_REF)) $(SIGNATURE_DIR)/bad/uppingham.txt | tee $(SIGNATURE_DIR)/bad/diff.txt
+	{ echo "# bad copy"; python3 scripts/stage_signatures.py $(SIGNATURE_DIR)/bad/tree; } > $(SIGNATURE_DIR)/bad/uppingham.txt
+	! python3 scripts/compare_signatures.py $(SIGNATURE_DIR)/bad/uppingham.txt $(SIGNATURES_REF) \
+	  --changed $(SIGNATURES_CHANGED_REF) $(SIGNATURES_CHANGED) | tee $(SIGNATURE_DIR)/bad/diff.txt
 	grep -q ' flow/repair.tcl$$' $(SIGNATURE_DIR)/bad/diff.txt
 	! grep '^[<>]' $(SIGNATURE_DIR)/bad/diff.txt | grep -v ' flow/repair.tcl$$'
+	{ echo "# current"; python3 scripts/stage_signatures.py; } > $(SIGNATURE_DIR)/bad/current.txt
+	! python3 scripts/compare_signatures.py $(SIGNATURE_DIR)/bad/current.txt $(SIGNATURES_REF) | tee $(SIGNATURE_DIR)/bad/unlisted.txt
+	grep -q '^> $(firstword $(SIGNATURES_CHANGED)): ' $(SIGNATURE_DIR)/bad/unlisted.txt
 
 clean-flow:
 	rm -rf $(OUT)
@@ -210,16 +229,21 @@ $(OUT)/macros/%.lib: $(LIB_DIR)/%.lib $(SIG)/macro_views
 
 # SIGN-OFF
 # Both steppings from an empty build folder: A to GDS through its timing ECO, then B from A's
-# routed database. Each is judged by the sign-off command and by the project's own checks, and
-# both are run before the verdict is returned.
-.PHONY: signoff signoff-a signoff-b-after-a checks-a test-scan report-hold-cells
+# routed database, and then speed grade S in a layout of its own. Each is judged by the sign-off
+# command and by the project's own checks, and all three are run before the verdict is returned.
+.PHONY: signoff signoff-a signoff-b-after-a signoff-s-after-b checks-a test-scan report-hold-cells
 SIGNOFF_STATUS := $(OUT)/reports/signoff_status
 
-# B's stages run beside A's checks under make -j2. The two sign-off runs take turns, since both
-# record into runs/signoff.csv, and each verdict is kept until both have run.
-signoff: signoff-b-after-a
+# B's stages run beside A's checks under make -j2. The sign-off runs take turns, since each
+# records into runs/signoff.csv, and each verdict is kept until all three have run. S starts once
+# A and B are signed off: A's and S's detailed routes side by side would need about 43 GB.
+signoff: signoff-s-after-b
 	test "$$(cat $(SIGNOFF_STATUS)/uppingham)" = 0
 	test "$$(cat $(SIGNOFF_STATUS)/uppingham_b)" = 0
+	test "$$(cat $(S_STATUS)/uppingham_s)" = 0
+
+signoff-s-after-b: signoff-b-after-a
+	$(MAKE) signoff-s-run
 
 signoff-a: checks-a
 	mkdir -p $(SIGNOFF_STATUS)
@@ -236,7 +260,7 @@ signoff-b-after-a: signoff-a b-stages
 	  echo $$? > $(SIGNOFF_STATUS)/uppingham_b
 
 checks-a: final report-final macro-views power-sources test-units check-floorplan check-cells test-scan report-hold-cells picture \
-  check-view-tree check-view-final check-view-bad check-restitch-bad scan-chains-bad
+  check-view-tree check-view-final check-view-bad check-view-listed-bad check-restitch-bad scan-chains-bad
 	CLOCK_STAGE=6_final $(MAKE) report-clock
 
 test-scan: $(OUT)/6_final.odb

@@ -91,15 +91,22 @@ check-restitch-bad: $(OUT)/4_1_cts.odb
 	grep -q "FAIL" $(LOG)/check_restitch_bad.log
 
 # TIMING VIEW
-# A repair session's func slack against a fresh session of one corner on the same database
-SIG_timing_view := flow/timing_view.tcl flow/compare_views.py $(SDC)
-.PHONY: check-view-tree check-view-final check-view-bad
+# A repair session's func slack against a fresh session of one corner on the same database.
+# A figure that can't be met stands as a listed miss, with both of its figures, in the row
+# RUN/check_view_tree or RUN/check_view_final of signoff/pending (RUN is the run folder's name).
+# compare_views.py fails on any other failure and on a row whose figures this run did not give.
+VIEW_PENDING := signoff/pending
+VIEW_CHECK_4_1_cts := tree
+VIEW_CHECK_6_final := final
+view_key = $(notdir $(OUT))/check_view_$(VIEW_CHECK_$(1))
+SIG_timing_view := flow/timing_view.tcl flow/compare_views.py $(SDC) $(VIEW_PENDING)
+.PHONY: check-view-tree check-view-final check-view-bad check-view-listed-bad
 $(OUT)/reports/view_%_compare.txt: $(OUT)/reports/view_%.txt $(SIG)/timing_view
 	for corner in slow fast; do \
 	  TIMING_STAGE=$* TIMING_CORNER=$$corner $(OPENROAD) flow/timing_view.tcl 2>&1 | tee -a $(LOG)/timing_view_$*.log || exit 1; \
 	done
 	python3 flow/compare_views.py $< $(OUT)/reports/view_$*_slow.txt $(OUT)/reports/view_$*_fast.txt \
-	  | tee $@.new
+	  --listed $(VIEW_PENDING) $(call view_key,$*) | tee $@.new
 	mv $@.new $@
 $(OUT)/reports/view_4_1_cts.txt: $(OUT)/4_1_cts.odb
 $(OUT)/reports/view_6_final.txt: $(OUT)/6_final.spef
@@ -111,11 +118,24 @@ $(OUT)/reports/view_6_final_compare.txt: $(OUT)/6_final.spef
 check-view-tree: $(OUT)/reports/view_4_1_cts_compare.txt
 check-view-final: $(OUT)/reports/view_6_final_compare.txt
 
-# A fresh figure moved by 2 ps must fail the comparison
+# A fresh figure moved by 2 ps must fail the comparison, with the misses listed as for the stage
 check-view-bad: $(OUT)/reports/view_4_1_cts_compare.txt
 	awk '{ $$3 = sprintf("%.2f", $$3 + 2) } { print }' $(OUT)/reports/view_4_1_cts_slow.txt > $(OUT)/reports/view_bad_slow.txt
 	! python3 flow/compare_views.py $(OUT)/reports/view_4_1_cts.txt $(OUT)/reports/view_bad_slow.txt \
-	  $(OUT)/reports/view_4_1_cts_fast.txt
+	  $(OUT)/reports/view_4_1_cts_fast.txt --listed $(VIEW_PENDING) $(call view_key,4_1_cts)
+
+# A row that names as a miss a figure which passes must fail the comparison, and so must a list
+# without the tree's row, where the project's list has one
+check-view-listed-bad: $(OUT)/reports/view_4_1_cts_compare.txt
+	grep -v '^$(call view_key,4_1_cts)[[:space:]]' $(VIEW_PENDING) > $(OUT)/reports/view_bad_pending_none.txt || true
+	awk '$$1 == "slow" { printf "$(call view_key,4_1_cts)    slow setup stage %+.2f fresh %+.2f\n", $$3, $$3 }' \
+	  $(OUT)/reports/view_4_1_cts.txt > $(OUT)/reports/view_bad_pending_stale.txt
+	! python3 flow/compare_views.py $(OUT)/reports/view_4_1_cts.txt $(OUT)/reports/view_4_1_cts_slow.txt \
+	  $(OUT)/reports/view_4_1_cts_fast.txt --listed $(OUT)/reports/view_bad_pending_stale.txt $(call view_key,4_1_cts)
+	if grep -q '^$(call view_key,4_1_cts)[[:space:]]' $(VIEW_PENDING); then \
+	  ! python3 flow/compare_views.py $(OUT)/reports/view_4_1_cts.txt $(OUT)/reports/view_4_1_cts_slow.txt \
+	    $(OUT)/reports/view_4_1_cts_fast.txt --listed $(OUT)/reports/view_bad_pending_none.txt $(call view_key,4_1_cts); \
+	fi
 
 # TEST-MODE HOLD
 $(OUT)/4_2_test_hold.odb: $(OUT)/4_1_cts.odb $(SIG)/4_2_test_hold

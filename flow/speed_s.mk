@@ -139,7 +139,7 @@ ci-s: rtl-s run-dir-s
 # A's checks on S's database, then S's own. Two steps, since report-clock reads the stage as it stands.
 checks-s: final-s
 	$(S_MAKE) report-final macro-views check-floorplan check-cells test-scan report-hold-cells picture \
-	  check-view-tree check-view-final check-view-bad check-restitch-bad scan-chains-bad
+	  check-view-tree check-view-final check-view-bad check-view-listed-bad check-restitch-bad scan-chains-bad
 	CLOCK_STAGE=6_final $(S_MAKE) report-clock
 	$(MAKE) check-slot-s check-slot-s-bad sources-s sources-s-bad reset-x-s spares-s paths-s
 
@@ -206,11 +206,14 @@ paths-s: run-dir-s
 
 # SIGN-OFF
 # S alone from an empty build folder. A and B are not built: their stage signatures must equal
-# those of release 1.3's run r18 (runs/signatures_r18.txt).
+# those of release 1.3's run r18 (make check-signatures).
+# signoff-s-run keeps the verdict for make signoff, which returns it after A's and B's.
 S_STATUS := $(S_DIR)/reports/signoff_status
-signoff-s: check-signatures checks-s
+.PHONY: signoff-s-run
+signoff-s-run: check-signatures checks-s
 	mkdir -p $(S_STATUS)
 	signoff run signoff/uppingham_s.toml -D out=$(S_DIR) -j $(THREADS) --record; echo $$? > $(S_STATUS)/uppingham_s
+signoff-s: signoff-s-run
 	test "$$(cat $(S_STATUS)/uppingham_s)" = 0
 
 # HAND-OFF VIEWS
