@@ -198,7 +198,11 @@ and signed both steppings off.
        stage's scope stay, as known differences.
      - ``make check-view-tree``, ``make check-view-final`` in r4 and r6
        (``runs/timing_view.rst``)
-     - passes, within 0.66 ps on the tree and 0.40 ps on the final database
+     - passed in r4 and r6, within 0.66 ps on the tree and 0.40 ps on the
+       final database. On A 1.3 (r18, r22) the tree stage misses by up to
+       3.02 ps, a listed miss: its reference registers are chosen before
+       repair and legalization (``runs/timing_view.rst``); the final
+       database's check passes within 0.52 ps
    * - L2
      - The leaf order's direction. A chain that visits its leaves from the
        latest clock arrival to the earliest gains shift hold slack at every

@@ -478,7 +478,9 @@ S's period, outline, Vt and SRAM power live in files that only S's stages
 read: ``constraints/speed_s/``, ``flow/speed_s/``, ``flow/speed_s.mk``,
 ``designs/uppingham_s.json`` and ``signoff/uppingham_s.toml``. A's and B's
 stage signatures must equal those of release 1.3's run r18 (``make
-check-signatures``), so both rebuild as released. S shares no mask with A or
+check-signatures``), so both rebuild as released; only the timing view
+check's signature differs, since its scripts changed after release 1.3, and
+it must equal its own reference. S shares no mask with A or
 B, and its scan chains have an order of their own.
 
 Floorplan

@@ -33,6 +33,7 @@ r7: B's ECO checks opened nets too (k)     final           +10.2     0          
 r8: release run from empty (l)             final           +10.2     0          +6.7 (f)    0          0      9,318
 r16: 1.3 clean run (x)                     clock tree      +0.36     not read   +11.7 (f)   not run    no     not read
 r18: 1.3 clean run and its folder (y)      final           +7.6      0          +5.7 (f)    0          0      9,318
+r22: clean run, then its folder (ff)       signed off      +7.6      0          +5.7        0          0      9,318
 =========================================  ==============  ========  =========  ==========  =========  =====  ==========
 
 (a) Signal nets only, before the clock tree.
@@ -206,3 +207,12 @@ r21: S 1.3, clean run at c74e4d7 (ee)      signed off      +5.0      0          
     a clean clone at c74e4d7: 1 hour 34 minutes, peak 21.9 GB; SIGNOFF PASS
     with ``--record`` and then with ``--release``, and its final database
     equals r20b's byte for byte. Sign-off's figures.
+(ff) Run r22, ``make -j2 -k signoff THREADS=8`` from an empty build folder in
+    a clean clone at 72db93e (1 hour 33 minutes): every stage of A and B was
+    built, and the make stopped only at A's tree view check, with r18's
+    figures (``timing_view.rst``). Carried on in the same folder at 2e4f79b
+    by ``make -j2 signoff THREADS=8``, which reran the view checks (the tree's
+    now passes with its three listed misses), signed off A (SIGNOFF PASS with
+    ``--record``, 27 items passed) and B (28 passed), and went on to S.
+    Sign-off's figures for A; B's setup and hold are the same, and both
+    wrote the figures that ``signoff.csv`` already held.

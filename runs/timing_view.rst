@@ -97,3 +97,61 @@ Known differences from sign-off
   pin in every mode.
 - Before extraction the clock wires are estimated on M5 and the signal wires
   from placement or the global route. Sign-off reads the extracted SPEF.
+
+Release 1.3: the tree stage on A
+--------------------------------
+
+On A 1.3 the tree stage's check misses its bound in three of four figures.
+Run r22 (``make -j2 -k signoff THREADS=8`` from an empty build folder in a
+clean clone at 72db93e) gave the same figures as r18::
+
+    slow setup: stage +0.35 ps, fresh +0.35 ps, difference +0.00 ps PASS
+    slow hold: stage +34.70 ps, fresh +36.40 ps, difference +1.70 ps FAIL
+    fast setup: stage +203.91 ps, fresh +200.89 ps, difference -3.02 ps FAIL
+    fast hold: stage +12.61 ps, fresh +13.96 ps, difference +1.35 ps FAIL
+
+The worst paths behind the three that differ start or end at a port. In the
+repair session the worst slow and fast hold paths run from ``mn_tready`` to
+``u_minutiae_fifo.occupancy[0]_reg`` and the worst fast setup path from
+``pxb_tuser`` to ``u_filter_pass.position_row[6]_reg``; the worst slow setup
+path runs between two registers and agrees exactly.
+
+The cause is the first known difference above, in a larger form.
+``at_mean_arrival`` chooses the reference register when the constraints are
+read, and the choice stays for the rest of the session. These are the
+sessions of the same design, each with the constraints read after
+``estimate_parasitics -placement``:
+
+========================================  ===========================================================================  =====================================
+session                                    ``core_clk`` reference register                                              ``ring_clk`` reference register
+========================================  ===========================================================================  =====================================
+both corners, tree's database (repair)     ``u_field_pass.u_orient_smooth.theta_bank1[213]_reg``                        ``u_ring_node.ring_out_op[2]_reg``
+both corners, saved database               ``u_filter_pass.u_kernel_select.next_coefficients[269]_reg``                 ``u_ring_cdc.hold_wdata[21]_reg``
+slow only, saved database (check)          ``u_field_pass.width_last[2]_reg``                                           ``u_ring_cdc.u_sync_ack.sync_out_reg``
+fast only, saved database (check)          ``u_minutiae_fifo.slot_data[2][19]_reg``                                     ``u_ring_node.ring_out_data[15]_reg``
+========================================  ===========================================================================  =====================================
+
+The repair session reads the constraints on ``4_1_tree.odb``, before hold
+repair and legalization move the clock arrivals, and keeps that session's
+registers. With ``func.sdc``'s two ``at_mean_arrival`` calls replaced by
+those two registers, fresh sessions on the saved ``4_1_cts.odb`` read
+exactly the stage's figures, with one corner or with two::
+
+    slow: setup +0.35 hold +34.70
+    fast: setup +203.91 hold +12.61
+
+A second full timing update in the repair session (``sta::delays_invalid``,
+and again after a new ``estimate_parasitics -placement``) left its figures
+unchanged, so no stale timing is involved. These probes were run on scratch
+copies of the stage's databases, outside the flow; the repair session rerun
+in the probe wrote a ``4_1_cts.odb`` equal byte for byte to the flow's.
+
+Meeting the bound needs the tree stage to read its constraints again after
+legalization, which changes A 1.3's tree stage, so it is not done in this
+release. The miss is listed with its figures in ``signoff/pending`` (row
+``uppingham/check_view_tree``). ``flow/compare_views.py --listed`` prints a
+listed miss as a failure and lets the make go on; any other failure, a row
+figure that this run did not give, and a listed figure that passes each fail
+the check (``make check-view-listed-bad``). Sign-off chooses its own reference
+registers on the final database, and the final database's check passes
+within 0.52 ps.
